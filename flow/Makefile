@@ -11,7 +11,7 @@ include $(ROOT)/flow/tile/settings.mk
 -include $(ROOT)/flow/top/top.mk
 
 .PHONY: FORCE tile tile-synth tile-floorplan tile-pins tile-scan tile-pdn tile-place tile-congestion tile-cts \
-  tile-global-route tile-route tile-final tile-gds tile-views tile-check tile-early tile-signoff clean-tile
+  tile-global-route tile-route tile-final tile-gds tile-views tile-early-views tile-check tile-early tile-signoff clean-tile
 
 # Stage helpers
 # A stamp holds the checksum of the scripts and settings that a step reads besides its input, and it is
@@ -213,10 +213,11 @@ tile-route: $(TILE_BUILD)/9_route.odb
 
 $(TILE_BUILD)/9_route.md5: FORCE
 	$(call stamp,flow/common/open.tcl flow/common/detail_route.tcl,\
-	  $(call values,TILE_ROUTE_ITERATIONS TILE_ANTENNA_ROUNDS ANTENNA_CELL))
+	  $(call values,TILE_ROUTE_ITERATIONS TILE_ROUTE_THREADS TILE_ANTENNA_ROUNDS ANTENNA_CELL))
 
 $(TILE_BUILD)/9_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) \
   ANTENNA_ROUNDS=$(TILE_ANTENNA_ROUNDS)
+$(TILE_BUILD)/9_route.odb: private THREADS = $(TILE_ROUTE_THREADS)
 $(TILE_BUILD)/9_route.odb: $(TILE_BUILD)/8_global_route.odb $(TILE_BUILD)/9_route.md5
 	$(call run_openroad,flow/common/detail_route.tcl)
 
@@ -252,7 +253,13 @@ $(TILE_BUILD)/$(TILE).gds: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/common/stream
 TILE_VIEW_STAGE ?= 10_final
 TILE_VIEWS := $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_slow.lib $(TILE_BUILD)/$(TILE)_typ.lib $(TILE_BUILD)/$(TILE)_fast.lib
 
-tile-views: $(TILE_VIEWS)
+tile-views: $(TILE_VIEWS) $(TILE_BUILD)/$(TILE).v
+
+# Netlist, parasitics and constraints for hand-off
+$(TILE_BUILD)/$(TILE).v: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/common/handoff.tcl $(ROOT)/$(TILE_FUNC_SDC)
+	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) CLOCK_TREE_BUILT=1 CORNERS=slow HANDOFF_NETLIST=$@ \
+	  HANDOFF_SPEF=$(TILE_BUILD)/$(TILE).spef HANDOFF_SDC=$(TILE_BUILD)/$(TILE).sdc \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/handoff.tcl 2>&1 | tee $(TILE_BUILD)/logs/handoff.log
 
 $(TILE_BUILD)/view.sdc: $(ROOT)/$(TILE_FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
@@ -265,6 +272,25 @@ $(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(ROOT)/flow/t
 $(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(ROOT)/flow/tile/views.tcl
 	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) CLOCK_TREE_BUILT=1 CORNERS=slow VIEW_LEF=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/tile/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_lef.log
+
+# Early views for the top
+# The same views from the tile's global route, with estimated wires, on which the top is placed, clocked
+# and routed while the tile is in detailed routing.
+TILE_EARLY := $(TILE_BUILD)/early
+TILE_EARLY_VIEWS := $(TILE_EARLY)/$(TILE).lef $(TILE_EARLY)/$(TILE)_slow.lib $(TILE_EARLY)/$(TILE)_typ.lib \
+  $(TILE_EARLY)/$(TILE)_fast.lib
+
+tile-early-views: $(TILE_EARLY_VIEWS)
+
+$(TILE_EARLY)/$(TILE)_%.lib: $(TILE_BUILD)/8_global_route.odb $(ROOT)/flow/tile/views.tcl $(TILE_BUILD)/view.sdc
+	@mkdir -p $(@D)
+	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) FLOW_SDC=$(TILE_BUILD)/view.sdc CLOCK_TREE_BUILT=1 CORNERS=$* VIEW_LIB=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/tile/views.tcl 2>&1 | tee $(@D)/views_$*.log
+
+$(TILE_EARLY)/$(TILE).lef: $(TILE_BUILD)/8_global_route.odb $(ROOT)/flow/tile/views.tcl
+	@mkdir -p $(@D)
+	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) CLOCK_TREE_BUILT=1 CORNERS=slow VIEW_LEF=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/tile/views.tcl 2>&1 | tee $(@D)/views_lef.log
 
 # Checks
 tile-check: $(TILE_BUILD)/6_place.odb

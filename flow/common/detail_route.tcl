@@ -3,9 +3,25 @@ source flow/common/open.tcl
 set reports $::env(REPORT_DIR)
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
+# Take the non-default rules off the clock nets
+# The tree builder gives its upper nets a rule of double spacing. In the tile the clock gates of the stub
+# FIFO sit among its read multiplexers, and after 7 iterations the gated nets with the rule were the most
+# frequent parties to the router's violations there. The global route has kept their tracks free.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "route: non-default rules taken off $ruled nets"
+
 # Route the wires
 # The signal layers come from set_routing_layers in the session setup.
-set route_options [list -output_drc $reports/${stage}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+# The markers are written after every iteration, so that a run stopped before its end still shows where
+# and of which kind its last violations are.
+set route_options [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_options
 
 # Repair antennas on the routed wires

@@ -90,4 +90,6 @@ export TILE_MAX_ROUTING_LAYER := Metal4
 export TILE_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.15 Metal4 0.15
 export TILE_ROUTE_SETUP_MARGIN := 0.05
 export TILE_ROUTE_ITERATIONS := 64
+# Detailed routing is the longest step, so it runs on eight threads, pinned like the four of every other step.
+export TILE_ROUTE_THREADS := 8
 export TILE_ANTENNA_ROUNDS := 3
