@@ -16,10 +16,10 @@ test: unit bench tile flow-check early floorplan-check
 unit:
 	$(PYTHON) -m pytest -q model
 
-# Run the benches, mutants and their sign-off groups on both levels
+# Run the benches, mutants and coverage, the sign-off groups of function, on both levels
 bench:
-	$(SIGNOFF) run signoff/stub_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/stub_tile
-	$(SIGNOFF) run signoff/stub_finder.toml --only lock,design,bench,mutants --out $(CI_OUT)/stub_finder
+	$(SIGNOFF) run signoff/stub_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/stub_tile
+	$(SIGNOFF) run signoff/stub_finder.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/stub_finder
 
 # Place the tile
 tile:
@@ -56,8 +56,10 @@ cases:
 top:
 	$(MAKE) -f flow/Makefile top
 
+# Build the hand-off views of both levels: GDS, LEF, Liberty (tile), netlist, SPEF and SDC
 views:
-	$(MAKE) -f flow/Makefile tile-views
+	$(MAKE) -f flow/Makefile tile-gds tile-views
+	$(MAKE) -f flow/Makefile top-views
 
 # Rebuild every level from a clean checkout and sign it off
 include signoff/own_checks.mk

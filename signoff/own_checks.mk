@@ -3,8 +3,8 @@
 # Run folders and outputs
 OWN_TOP_RUN ?= build/signoff/stub_finder
 OWN_TILE_RUN ?= build/signoff/stub_tile
-OWN_TILE_ODB ?= build/stub_tile/6_place.odb
-OWN_TOP_ODB ?= build/stub_finder/8_place.odb
+OWN_TILE_ODB ?= build/stub_tile/10_final.odb
+OWN_TOP_ODB ?= build/stub_finder/final.odb
 OWN_TILE_CHAINS ?= build/stub_tile/reports/scan_chains.txt
 OWN_TOP_CHAINS ?= build/stub_finder/reports/scan_chains.txt
 OWN_REPORTS ?= build/checks
