@@ -121,6 +121,11 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
+# Keep the weakest buffer out of repair
+# Setup repair after the tree strung up to 62 sg13g2_buf_1 in series along one 1.5 mm net (outer_valid[0]
+# to writer 4, -2.10 ns at the slow corner), one every 25 um.
+set_dont_use sg13g2_buf_1
+
 # Repair slew, capacitance and fanout
 repair_design
 
@@ -177,6 +182,13 @@ if {[llength $chained]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 50
 }
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]] && [next_rebuffer $inst] ne ""} {
+    incr count
+  }
+}
+puts "clock_tree: $count rebuffer cells drive another rebuffer cell alone after repair"
 
 # Repair hold
 repair_hold

@@ -11,8 +11,11 @@ TOP_FILES ?= $(foreach file,$(TOP_DESIGN_FILES),$(patsubst $(ROOT)/%,%,$(wildcar
 export TOP_BUILD
 
 # Tile views
-# The tile is a macro here, read from its abstract and from its Liberty view of each corner.
-TOP_TILE_DIR ?= $(ROOT)/build/stub_tile
+# The tile is a macro here, read from its abstract and from its Liberty view of each corner. The top is
+# built on the views of the tile's global route (tile-early-views), so that it need not wait for the tile's
+# detailed route; its GDS takes the tile's final layout, and sign-off times it with the final views.
+TOP_TILE_DIR ?= $(ROOT)/build/stub_tile/early
+TOP_TILE_FINAL_DIR ?= $(ROOT)/build/stub_tile
 TOP_TILE_LEF := $(TOP_TILE_DIR)/stub_tile.lef
 TOP_TILE_LIB_SLOW := $(TOP_TILE_DIR)/stub_tile_slow.lib
 TOP_TILE_LIB_FAST := $(TOP_TILE_DIR)/stub_tile_fast.lib
@@ -73,6 +76,9 @@ export TOP_SRAM_STRAP_OFFSET := 4.0
 # Placement
 TOP_PLACE_DENSITY := 0.60
 TOP_PLACE_TIMING_DRIVEN := 1
+# The tree reaches each clock gate before the flops behind it, by the gate's own delay and its subtree.
+# Placement and its repair time the gates that much early, with the tile's figure for the same gate cell.
+export TOP_GATE_LATENCY := -0.60
 # Repair runs with the test controls free of their case analysis, so that their nets are buffered.
 TOP_FREE_PORTS := scan_en test_mode
 
@@ -89,7 +95,10 @@ TOP_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.05
 # kit's fanout limit of 8.
 export TOP_CTS_CLUSTER_SIZE := 6
 export TOP_CTS_CLUSTER_DIAMETER := 60
-export TOP_CTS_BUF_DISTANCE := 100
+# Tree buffers stand up to 300 um apart. At 100 um the tree over the 4.25 mm die was 19 to 20 levels deep,
+# with 4.45 ns of insertion delay at the slow corner, of which the 5% OCV takes 0.22 ns on each side of
+# every path that divides early.
+export TOP_CTS_BUF_DISTANCE := 300
 export TOP_CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export TOP_CTS_ROOT_BUFFER := sg13g2_buf_16
 export TOP_CTS_SETUP_MARGIN := 0.3
@@ -100,8 +109,9 @@ export TOP_HOLD_COARSE_CELLS := sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # Detailed route
 export TOP_ROUTE_SETUP_MARGIN := 0.05
 export TOP_ROUTE_ITERATIONS := 64
+export TOP_ROUTE_THREADS := 8
 export TOP_ANTENNA_ROUNDS := 2
 
 # Hand-off views
 TOP_ROUTED_IMAGE ?= $(ROOT)/runs/$(TOP)_routed.png
-TOP_MACRO_GDS := $(SRAM_KIT)/gds/$(TOP_LANE_SRAM).gds $(SRAM_KIT)/gds/$(TOP_STUB_SRAM).gds $(TOP_TILE_DIR)/stub_tile.gds
+TOP_MACRO_GDS := $(SRAM_KIT)/gds/$(TOP_LANE_SRAM).gds $(SRAM_KIT)/gds/$(TOP_STUB_SRAM).gds $(TOP_TILE_FINAL_DIR)/stub_tile.gds

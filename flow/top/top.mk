@@ -8,7 +8,8 @@ include $(ROOT)/flow/top/settings.mk
 $(TOP_BUILD)/%: LEVEL_ENV = DESIGN_NAME=$(TOP) BUILD_DIR=$(TOP_BUILD) REPORT_DIR=$(TOP_BUILD)/reports \
   FLOW_SDC=$(TOP_FUNC_SDC) SIGNAL_LAYERS=$(TOP_MIN_ROUTING_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
   LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-  MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_MACRO_LIBS_FAST)" ROUTING_SETUP=flow/top/routing_setup.tcl
+  MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_MACRO_LIBS_FAST)" ROUTING_SETUP=flow/top/routing_setup.tcl \
+  GATE_CLOCK_LATENCY=$(TOP_GATE_LATENCY)
 
 top: top-place top-check
 
@@ -32,7 +33,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/1_synth.md5
 # Floorplan, SRAM array and tile row
 top-floorplan: $(TOP_BUILD)/4_tiles.odb
 
-$(TOP_BUILD)/2_floorplan.md5: FORCE
+$(TOP_BUILD)/2_floorplan.md5: FORCE $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 	$(call stamp,flow/common/open.tcl flow/top/floorplan.tcl $(TOP_TILE_LEF),\
 	  $(call values,TOP_LOWER_CHANNEL_ROWS TOP_UPPER_CHANNEL_ROWS TOP_TILE_CHANNEL TOP_COLUMN_PITCH TOP_SIDE_HALO \
 	    TOP_CORE_MARGIN_X TOP_CORE_MARGIN_Y SITE ROW_HEIGHT TRACK_LAYERS TRACK_PITCH_X TRACK_PITCH_Y TIE_SEPARATION))
@@ -88,9 +89,10 @@ top-place: $(TOP_BUILD)/8_place.odb $(TOP_BUILD)/reports/7_tm2_spacing.txt $(TOP
   $(TOP_BUILD)/reports/8_place_summary.txt $(TOP_BUILD)/reports/8_place_alignment.txt $(TOP_IMAGE)
 
 # The tile's Liberty views enter here, since they steer timing-driven placement and repair.
-$(TOP_BUILD)/8_1_global_place.md5: FORCE
+$(TOP_BUILD)/8_1_global_place.md5: FORCE $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 	$(call stamp,flow/common/open.tcl flow/common/global_place.tcl $(TOP_FUNC_SDC) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST),\
-	  $(call values,TOP_PLACE_DENSITY TOP_PLACE_TIMING_DRIVEN TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_LAYER_ADJUSTMENTS))
+	  $(call values,TOP_PLACE_DENSITY TOP_PLACE_TIMING_DRIVEN TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_LAYER_ADJUSTMENTS \
+	    TOP_GATE_LATENCY))
 
 $(TOP_BUILD)/8_1_global_place.odb: private STAGE_ENV = PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(TOP_PLACE_TIMING_DRIVEN)
 $(TOP_BUILD)/8_1_global_place.odb: $(TOP_BUILD)/7_pdn.odb $(TOP_BUILD)/8_1_global_place.md5
@@ -112,7 +114,7 @@ $(TOP_BUILD)/8_3_ties.odb: $(TOP_BUILD)/8_2_scan_stitch.odb $(TOP_BUILD)/8_3_tie
 	$(call run_python,flow/common/tie_share.py)
 
 $(TOP_BUILD)/8_place.md5: FORCE
-	$(call stamp,flow/common/open.tcl flow/common/detail_place.tcl $(TOP_FUNC_SDC),$(call values,TOP_FREE_PORTS))
+	$(call stamp,flow/common/open.tcl flow/common/detail_place.tcl $(TOP_FUNC_SDC),$(call values,TOP_FREE_PORTS TOP_GATE_LATENCY))
 
 $(TOP_BUILD)/8_place.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)"
 $(TOP_BUILD)/8_place.odb: $(TOP_BUILD)/8_3_ties.odb $(TOP_BUILD)/8_place.md5
@@ -172,7 +174,7 @@ TOP_CORNER_REPORTS = $(foreach corner,slow fast,$(TOP_BUILD)/reports/$(1)_$(corn
 # Clock tree
 top-cts: $(TOP_BUILD)/9_cts.odb $(call TOP_CORNER_REPORTS,9_cts)
 
-$(TOP_BUILD)/9_cts.md5: FORCE
+$(TOP_BUILD)/9_cts.md5: FORCE $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 	$(call stamp,flow/common/open.tcl flow/top/clock_tree.tcl $(TOP_FUNC_SDC) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST),\
 	  $(call values,TOP_FREE_PORTS TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_BUF_DISTANCE TOP_CTS_BUFFERS \
 	    TOP_CTS_ROOT_BUFFER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS))
@@ -219,10 +221,11 @@ top-route: $(TOP_BUILD)/12_route.odb
 
 $(TOP_BUILD)/12_route.md5: FORCE
 	$(call stamp,flow/common/open.tcl flow/common/detail_route.tcl,\
-	  $(call values,TOP_ROUTE_ITERATIONS TOP_ANTENNA_ROUNDS ANTENNA_CELL))
+	  $(call values,TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_ANTENNA_ROUNDS ANTENNA_CELL))
 
 $(TOP_BUILD)/12_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS)
+$(TOP_BUILD)/12_route.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/12_route.odb: $(TOP_BUILD)/11_global_route.odb $(TOP_BUILD)/12_route.md5
 	$(call run_openroad,flow/common/detail_route.tcl)
 
@@ -246,9 +249,15 @@ $(TOP_ROUTED_IMAGE): $(TOP_BUILD)/final.odb $(ROOT)/flow/common/image.py
 
 # Hand-off views
 # The GDS merges the tile's own GDS and the kit's SRAM layouts into the streamed top.
-top-views: $(TOP_BUILD)/$(TOP).gds $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/final.v
+top-views: $(TOP_BUILD)/$(TOP).gds $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/final.v $(TOP_BUILD)/$(TOP).v
 
-$(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/final.odb $(ROOT)/flow/common/stream.py $(TOP_TILE_DIR)/stub_tile.gds
+# Netlist, parasitics and constraints for hand-off
+$(TOP_BUILD)/$(TOP).v: $(TOP_BUILD)/final.odb $(ROOT)/flow/common/handoff.tcl $(ROOT)/$(TOP_FUNC_SDC)
+	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) CLOCK_TREE_BUILT=1 CORNERS=slow HANDOFF_NETLIST=$@ \
+	  HANDOFF_SPEF=$(TOP_BUILD)/$(TOP).spef HANDOFF_SDC=$(TOP_BUILD)/$(TOP).sdc \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/handoff.tcl 2>&1 | tee $(TOP_BUILD)/logs/handoff.log
+
+$(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/final.odb $(ROOT)/flow/common/stream.py $(TOP_TILE_FINAL_DIR)/stub_tile.gds
 	cd $(ROOT) && STREAM_INPUT=$(TOP_BUILD)/final.def STREAM_OUTPUT=$@ DESIGN_NAME=$(TOP) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	  MACRO_GDS="$(TOP_MACRO_GDS)" $(KLAYOUT) -zz -r flow/common/stream.py 2>&1 | tee $(TOP_BUILD)/logs/stream.log
 
@@ -258,4 +267,4 @@ $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb $(ROOT)/flo
 
 # Sign-off of the routed top
 top-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/$(TOP).gds
-	cd $(ROOT) && signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)_full
+	cd $(ROOT) && signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
