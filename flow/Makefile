@@ -221,6 +221,27 @@ $(TILE_BUILD)/9_route.odb: private THREADS = $(TILE_ROUTE_THREADS)
 $(TILE_BUILD)/9_route.odb: $(TILE_BUILD)/8_global_route.odb $(TILE_BUILD)/9_route.md5
 	$(call run_openroad,flow/common/detail_route.tcl)
 
+# Timing ECO on the routed tile
+# Extraction read hold misses on neighbour inputs that the estimated wires had met, and a setup miss on the
+# readout bus behind a port buffer that drives the bus across the tile. The ECO resizes and adds delay
+# cells on the routed database and routes only their nets again.
+$(TILE_BUILD)/9_1_eco.md5: FORCE
+	$(call stamp,flow/common/open.tcl flow/common/eco_timing.tcl flow/common/extract.tcl,\
+	  $(call values,TILE_ECO_SETUP_MARGIN TILE_ECO_HOLD_MARGIN TILE_HOLD_FINE_RANGE TILE_HOLD_COARSE_CELLS))
+
+$(TILE_BUILD)/9_1_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TILE_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
+  SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) HOLD_FINE_RANGE=$(TILE_HOLD_FINE_RANGE) \
+  HOLD_COARSE_CELLS="$(TILE_HOLD_COARSE_CELLS)"
+$(TILE_BUILD)/9_1_eco.odb: $(TILE_BUILD)/9_route.odb $(TILE_BUILD)/9_1_eco.md5
+	$(call run_openroad,flow/common/eco_timing.tcl)
+
+# Detailed route of the ECO
+$(TILE_BUILD)/9_2_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) \
+  ANTENNA_ROUNDS=$(TILE_ANTENNA_ROUNDS)
+$(TILE_BUILD)/9_2_route.odb: private THREADS = $(TILE_ROUTE_THREADS)
+$(TILE_BUILD)/9_2_route.odb: $(TILE_BUILD)/9_1_eco.odb $(TILE_BUILD)/9_route.md5
+	$(call run_openroad,flow/common/detail_route.tcl)
+
 # Fill and final database
 tile-final: $(TILE_BUILD)/10_final.odb $(call TILE_CORNER_REPORTS,10_final) $(TILE_BUILD)/reports/10_final_input_paths.txt \
   $(TILE_BUILD)/reports/10_final.png
@@ -229,7 +250,7 @@ $(TILE_BUILD)/10_final.md5: FORCE
 	$(call stamp,flow/common/open.tcl flow/common/final.tcl,$(call values,FILL_CELLS))
 
 $(TILE_BUILD)/10_final.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1
-$(TILE_BUILD)/10_final.odb: $(TILE_BUILD)/9_route.odb $(TILE_BUILD)/10_final.md5
+$(TILE_BUILD)/10_final.odb: $(TILE_BUILD)/9_2_route.odb $(TILE_BUILD)/10_final.md5
 	$(call run_openroad,flow/common/final.tcl)
 
 $(eval $(call tile_report,10_final,slow,extract))
@@ -264,7 +285,7 @@ $(TILE_BUILD)/$(TILE).v: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/common/handoff.
 $(TILE_BUILD)/view.sdc: $(ROOT)/$(TILE_FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(ROOT)/flow/tile/views.tcl $(TILE_BUILD)/view.sdc
+$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(ROOT)/flow/tile/views.tcl $(ROOT)/flow/common/extract.tcl $(TILE_BUILD)/view.sdc
 	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) FLOW_SDC=$(TILE_BUILD)/view.sdc CLOCK_TREE_BUILT=1 CORNERS=$* VIEW_LIB=$@ \
 	  VIEW_PARASITICS=extract $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/tile/views.tcl 2>&1 \
 	  | tee $(TILE_BUILD)/logs/views_$*.log

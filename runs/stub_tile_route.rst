@@ -149,18 +149,92 @@ Detailed route
 On the RTL before the boundary entry fix (run F), the router went from 15,170
 violations after its first pass to 1,043 after the 3rd iteration, 168 after
 the 8th and 83 after the 13th, and then stayed at 83 through the 16th, with
-each iteration taking 5 to 14 minutes. It was stopped as not converging. Its
-DRC report is written only at the end, so the kinds and places of the 83
-markers are not known. A run on run G's database, capped at 8 iterations so
-that its markers are written, had 15,143, 5,346 and 5,115 violations after
-its first three passes when this record was written.
+each iteration taking 5 to 14 minutes. It was stopped as not converging.
+
+Run H routed run G's global route on eight threads and wrote its markers
+after every iteration (``-drc_report_iter_step 1``). After the 7th iteration
+354 remained, summed by ``flow/common/drc_markers.py``::
+
+   markers 354
+        168 Metal Spacing on Metal2
+         92 Short on Metal2
+         37 Metal Spacing on Metal3
+        ...
+   busiest squares (x, y in um):
+         90 at 500..550, 650..700
+         89 at 550..600, 650..700
+   most frequent sources:
+         20 net:clknet_1_0_0_u_fifo.g_bank\[1\].g_row\[3\].gated_clk
+         18 net:clknet_1_0_0_u_fifo.g_bank\[2\].g_row\[2\].gated_clk
+
+Three quarters of them lay in the stub FIFO, where the row clock gates sit
+among the read multiplexers, and the nets met most often were the gated
+clock nets. The tree builder had given 350 clock nets a non-default rule of
+double spacing, which the global route had reserved but the detailed router
+could not fit among the multiplexers. Run I takes the rules off in the
+detailed route stage and keeps run G's global route, whose reserved tracks
+then stand free.
+
+=========  ======  ======  ======  ======  ======  ======  ======
+iteration  0       1       2       3       4       7       last
+=========  ======  ======  ======  ======  ======  ======  ======
+run H      15,143  5,346   5,115   1,525   1,108   354     stopped
+run I      10,908  2,759   2,522   56      1       0       0
+=========  ======  ======  ======  ======  ======  ======  ======
+
+Run I reached no violation after its 7th iteration, about 40 minutes on
+eight threads. One round of antenna repair (18 nets) routed clean again.
+
+Sign-off of run I
+-----------------
+
+The full sign-off of run I's final database and GDS
+(``signoff run signoff/stub_tile.toml --out build/signoff/stub_tile_pre_eco``)
+passed DRC, LVS, antennas, the grid, static IR drop, power, the benches on
+the netlist, equivalence and every electrical check. It failed on these
+items::
+
+   FAIL  structure    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.083173 ns, readout_in[46] to readout_out[46]$_DFF_PN0_/D; 3 of 7853 endpoints miss
+                      fail hold/func/fast_1p32V_m40C: -0.05089 ns, readout_in[63] to readout_out[63]$_DFF_PN0_/D; 7 of 7853 endpoints miss
+   FAIL  routing      fail pending/*: nothing fails under the pending row stub_tile:routing: remove the row
+
+The tile's ``test_mode`` is unused by design, so it is now listed under
+``[[allow]]``. The setup miss sits behind the port buffer of
+``readout_in[46]``, a ``sg13g2_buf_1`` that drives 264 fF across the tile
+with a slew of 1.66 ns (1.23 ns of delay). The hold misses are readout
+inputs whose delay cells fall short by up to 0.05 ns. The flow's own
+extraction read different figures (setup +0.722 ns, hold -0.331 ns), for two
+reasons. Sign-off scales the nominal capacitance of the extraction rules by
+1.12 at the slow corner and 0.88 at the fast one, and the flow's report
+sessions read the constraints before the wires, so their port budgets
+referred to a register whose clock arrival was the mean only without wires.
+The report sessions now read the constraints again once the wires are
+loaded.
+
+Timing ECO
+----------
+
+The ECO stage (``flow/common/eco_timing.tcl``, ``9_1_eco``) times the routed
+tile with extracted wires, resizes cells for setup with a margin of 0.20 ns,
+adds delay cells for hold with a margin of 0.06 ns, and legalizes the new
+cells among the locked ones. The margins cover the capacitance scaling of
+sign-off. A first version routed only the nets of the new cells again, from
+an incremental global route. Its detailed route stopped at once::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.48, 353.64) end=(0.96, 354.06), layer Metal3 on net west_out_column[5]
+
+The net was not one that the ECO had touched, and the routed database had no
+diagonal segment (checked by decoding every net's wire), so one of the ECO's
+own steps before the router had written it. Which one was not found. The stage now
+takes every signal wire off and routes globally again, and ``9_2_route``
+details the result with the tile's route script.
 
 Not checked
 -----------
 
-No detailed route has finished, so there is no final database, GDS, abstract
-or Liberty view from these runs, and no extraction, sign-off timing, DRC,
-LVS, drop or power figure. Every slack above rests on estimated wires. The
-clock tree of run G holds 512 ``sg13g2_buf_16``, 706 ``sg13g2_buf_8`` and 368
-dummy loads (``clkload*``); whether the buffer sizes and the dummy loads are
-needed has not been examined.
+The clock tree of run G holds 512 ``sg13g2_buf_16``, 706 ``sg13g2_buf_8``
+and 368 dummy loads (``clkload*``); whether the buffer sizes and the dummy
+loads are needed has not been examined. The global route and clock tree
+stages still read the constraints before their wires, so their repairs
+used port budgets that refer to the wrong register.

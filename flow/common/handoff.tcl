@@ -8,8 +8,9 @@ write_verilog -remove_cells $::env(FILL_CELLS) $::env(HANDOFF_NETLIST)
 puts "handoff: wrote $::env(HANDOFF_NETLIST)"
 
 # Write the extracted parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(HANDOFF_SPEF)
+source flow/common/extract.tcl
+load_extracted_wires $::env(HANDOFF_SPEF)
+read_constraints
 puts "handoff: wrote $::env(HANDOFF_SPEF)"
 
 # Write the constraints as this session read them, with the propagated clock

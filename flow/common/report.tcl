@@ -6,10 +6,15 @@ source flow/common/open.tcl
 # route is extracted with the platform's rules.
 set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
 if {$parasitics eq "extract"} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source flow/common/extract.tcl
+  load_extracted_wires $::env(REPORT_DIR)/$::env(REPORT_STAGE).spef
 } else {
   estimate_parasitics -$parasitics
 }
+
+# Read the constraints again with the wires
+# The port budgets refer to the register whose clock arrival is the mean, which without wires is another one.
+read_constraints
 
 set reports $::env(REPORT_DIR)
 set stage $::env(REPORT_STAGE)

@@ -1,10 +1,12 @@
 # Neighbour input paths
 source flow/common/open.tcl
 if {$::env(REPORT_PARASITICS) eq "extract"} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source flow/common/extract.tcl
+  load_extracted_wires [file rootname $::env(INPUT_REPORT)].spef
 } else {
   estimate_parasitics -$::env(REPORT_PARASITICS)
 }
+read_constraints
 
 set block [ord::get_db_block]
 set lines {}

@@ -93,3 +93,9 @@ export TILE_ROUTE_ITERATIONS := 64
 # Detailed routing is the longest step, so it runs on eight threads, pinned like the four of every other step.
 export TILE_ROUTE_THREADS := 8
 export TILE_ANTENNA_ROUNDS := 3
+
+# Timing ECO
+# The sign-off extraction scales the platform's nominal capacitance by 1.12 at the slow corner and 0.88 at
+# the fast one, which the flow's extraction does not, so the ECO repairs with wider margins.
+export TILE_ECO_SETUP_MARGIN := 0.20
+export TILE_ECO_HOLD_MARGIN := 0.06

@@ -12,7 +12,9 @@ if {[info exists ::env(VIEW_LEF)]} {
 # port's driving cell into every arc and so hide hold misses at the top.
 if {[info exists ::env(VIEW_LIB)]} {
   if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "extract"} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    source flow/common/extract.tcl
+    load_extracted_wires [file rootname $::env(VIEW_LIB)].spef
+    read_constraints
   } else {
     estimate_parasitics -placement
   }

@@ -1,0 +1,68 @@
+# Timing ECO on the routed database
+# The stage reads the detailed route and times it with extracted wires. It resizes cells where setup fails
+# and adds delay cells where hold fails, legalizes them among locked cells, and then routes the design
+# again from a new global route, which the next stage details.
+source flow/common/open.tcl
+set block [ord::get_db_block]
+
+# Time the routed wires
+# The constraints are read again once the wires are extracted, because the port budgets refer to the
+# register whose clock arrival is the mean, and without wires another register is chosen.
+source flow/common/extract.tcl
+load_extracted_wires [file rootname $::env(STAGE_OUTPUT)].spef
+read_constraints
+puts "eco: before the ECO"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Lock the placed cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set cells_before [llength [$block getInsts]]
+
+# Resize for setup, then add delay cells for hold
+# Setup repair keeps every buffer, because the delay cells of the neighbour inputs are buffers too.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100
+repair_hold
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+
+# Legalize the new cells alone
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Take every signal wire off and route globally again
+# Routing only the touched nets from an incremental global route left a diagonal segment on an untouched
+# port net, which the detailed router refuses (DRT-1010).
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "eco: wires taken off $unrouted nets"
+global_route -congestion_iterations 50 -verbose
+
+# Time the new global route
+estimate_parasitics -global_routing
+read_constraints
+puts "eco: after the ECO, estimated from the global route"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
+write_db $::env(STAGE_OUTPUT)
