@@ -148,11 +148,21 @@ a ring is discarded.
 
 The lane status is registered before the scheduler reads it, because the
 writers and feeders are spread along the die, and the writers and feeders act
-on a release or a resync one cycle after the scheduler decides it. Each writer
-keeps its own copy of R and repeats the start decision from the markers. The
+on a release or a resync one cycle after the scheduler decides it. The
 scheduler therefore releases at most one crossing every other cycle, and the
 block reaches full rate only with at least two hits per tile per crossing.
 After a resync the scheduler decides nothing for two cycles.
+
+Each writer keeps its own copy of R and takes the start decision itself, so
+that a first marker in the start cycle is read around the start crossing
+without a round trip through the scheduler. The lane receivers decode the
+markers at the lane ports and register two values beside the lane words:
+whether any lane has a marker, and the number of the lowest such lane. The
+scheduler and every writer start from these registers, which adds no cycle.
+In a writer they reach only its started flag, its copy of R and the last
+closed crossing of a first marker, and not the commit or the slot counts,
+because the writers are placed beside their SRAM columns up to 2 mm from the
+receivers.
 
 If a lane's last closed crossing is 32 or more ahead of R, the scheduler
 resynchronizes. It discards every closed slot that has not been released, on

@@ -13,6 +13,10 @@ module crossing_control
   input  logic [3:0]   outer_valid,
   input  logic [127:0] outer_data,
 
+  // start marker from the lane receivers
+  input  logic         start_marker,
+  input  logic [3:0]   start_number,
+
   // lane SRAMs
   output logic [7:0]   ram_write,
   output logic [63:0]  ram_write_address,
@@ -49,19 +53,6 @@ module crossing_control
   output logic         crossing_resync,
   output logic         crossing_config_dropped
 );
-
-  // Markers on the lane ports
-  logic [LANES-1:0]                  lane_marker;
-  logic [LANES-1:0][3:0]             lane_marker_number;
-
-  always_comb begin
-    for (int r = 0; r < REGIONS; r++) begin
-      lane_marker[r] = inner_valid[r] && inner_data[32 * r + 31] && inner_data[32 * r + 28 +: 3] == 3'b000;
-      lane_marker[REGIONS + r] = outer_valid[r] && outer_data[32 * r + 31] && outer_data[32 * r + 28 +: 3] == 3'b000;
-      lane_marker_number[r] = inner_data[32 * r +: 4];
-      lane_marker_number[REGIONS + r] = outer_data[32 * r +: 4];
-    end
-  end
 
   // Lane status
   logic [LANES-1:0]                  lane_reached;
@@ -130,8 +121,8 @@ module crossing_control
       .scan_en                (scan_en),
       .lane_valid             (lane_valid),
       .lane_data              (lane_data),
-      .lane_marker            (lane_marker),
-      .lane_marker_number     (lane_marker_number),
+      .start_marker           (start_marker),
+      .start_number           (start_number),
       .released               (release_valid),
       .take                   (release_take[l]),
       .flush                  (release_flush),
@@ -166,8 +157,8 @@ module crossing_control
   crossing_scheduler u_scheduler (
     .clk                     (clk),
     .rst_n                   (rst_n),
-    .lane_marker             (lane_marker),
-    .lane_marker_number      (lane_marker_number),
+    .start_marker            (start_marker),
+    .start_number            (start_number),
     .lane_reached            (lane_reached),
     .lane_far_ahead          (lane_far_ahead),
     .lane_resync             (lane_resync),

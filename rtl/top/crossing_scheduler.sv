@@ -6,9 +6,9 @@ module crossing_scheduler
   input  logic                  clk,
   input  logic                  rst_n,
 
-  // markers on the lane ports
-  input  logic [LANES-1:0]      lane_marker,
-  input  logic [LANES-1:0][3:0] lane_marker_number,
+  // start marker from the lane receivers
+  input  logic                  start_marker,
+  input  logic [3:0]            start_number,
 
   // lane status
   input  logic [LANES-1:0]      lane_reached,
@@ -52,21 +52,13 @@ module crossing_scheduler
   logic settling;
   logic resync_settling;
 
-  // Start from the lowest lane that gives its first marker
+  // Start after the first marker on any lane
   logic       started;
   logic       start;
   logic [7:0] start_crossing;
 
-  always_comb begin
-    start_crossing = next_crossing;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      if (lane_marker[l]) begin
-        start_crossing = 8'(lane_marker_number[l]) + 8'd1;
-      end
-    end
-  end
-
-  assign start = !started && |lane_marker;
+  assign start_crossing = 8'(start_number) + 8'd1;
+  assign start = !started && start_marker;
 
   // Pick the resync target from the lowest lane that is too far ahead
   logic [7:0] resync_last;

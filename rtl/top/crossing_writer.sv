@@ -14,9 +14,9 @@ module crossing_writer
   input  logic                  lane_valid,
   input  logic [31:0]           lane_data,
 
-  // markers on every lane port
-  input  logic [LANES-1:0]      lane_marker,
-  input  logic [LANES-1:0][3:0] lane_marker_number,
+  // start marker from the lane receivers
+  input  logic                  start_marker,
+  input  logic [3:0]            start_number,
 
   // scheduler, every input one cycle after the decision
   input  logic                  released,
@@ -93,25 +93,18 @@ module crossing_writer
   assign is_hit = lane_valid && !lane_data[31] && started;
   assign is_marker = lane_valid && lane_data[31] && lane_data[30:28] == 3'b000;
 
-  // Follow the scheduler's start from the lane ports
-  // Every writer repeats the start decision on the port markers, so that a first marker in the
-  // start cycle is read around the start crossing without a round trip through the scheduler.
+  // Follow the scheduler's start from the receivers
+  // The receivers register the start marker in step with the lane words, so that a first marker in
+  // the start cycle is read around the start crossing without a round trip through the scheduler.
   logic       block_started;
   logic [7:0] start_crossing;
 
-  always_comb begin
-    start_crossing = 8'(lane_marker_number[0]) + 8'd1;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      if (lane_marker[l]) begin
-        start_crossing = 8'(lane_marker_number[l]) + 8'd1;
-      end
-    end
-  end
+  assign start_crossing = 8'(start_number) + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_started <= 1'b0;
-    end else if (|lane_marker) begin
+    end else if (start_marker) begin
       block_started <= 1'b1;
     end
   end
@@ -132,7 +125,7 @@ module crossing_writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       crossing_copy <= '0;
-    end else if (!block_started && |lane_marker) begin
+    end else if (!block_started && start_marker) begin
       crossing_copy <= start_crossing;
     end else if (flush) begin
       crossing_copy <= flush_crossing;
@@ -166,8 +159,7 @@ module crossing_writer
   // Extend marker number for both candidates
   // A marker that steps on from L closes L+1 unless L+1 is more than eight
   // crossings behind R, so that lanes running ahead during an output stall keep
-  // their count. Any other marker is read in the window R-8 to R+7, which in the
-  // cycle that sets R is taken around the start crossing.
+  // their count. Any other marker is read in the window R-8 to R+7.
   logic [7:0]      following_crossing;
   logic [1:0][7:0] closed_option;
   logic [1:0]      stale_option;
@@ -177,21 +169,29 @@ module crossing_writer
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      logic [7:0] window_crossing;
       logic [3:0] window_step;
       logic [7:0] step_lead;
       logic       step_match;
-      window_crossing = block_started ? candidate[c] : start_crossing;
-      window_step = lane_data[3:0] - window_crossing[3:0];
-      step_lead = following_crossing - window_crossing;
+      window_step = lane_data[3:0] - candidate[c][3:0];
+      step_lead = following_crossing - candidate[c];
       step_match = started && lane_data[3:0] == following_crossing[3:0] && 8'(step_lead + 8'd8) < 8'd128;
-      closed_option[c] = step_match ? following_crossing : window_crossing + {{4{window_step[3]}}, window_step};
+      closed_option[c] = step_match ? following_crossing : candidate[c] + {{4{window_step[3]}}, window_step};
       stale_option[c] = step_match ? step_lead[7] : window_step[3];
     end
   end
 
   assign closed_number = closed_option[released];
   assign lane_last = last_closed;
+
+  // Read a marker of the start cycle around the start crossing
+  // Only a lane's first marker can arrive before the block has started, and it sets L alone without
+  // a commit. Keep the start crossing to this path, so that the commit and the slot counts never
+  // wait for the receivers' start marker.
+  logic [3:0] first_step;
+  logic [7:0] first_number;
+
+  assign first_step = lane_data[3:0] - start_crossing[3:0];
+  assign first_number = start_crossing + {{4{first_step[3]}}, first_step};
 
   // Find the slot of the open crossing
   logic slot_free;
@@ -259,7 +259,7 @@ module crossing_writer
       boundary_overflow <= 1'b0;
     end else if (is_marker) begin
       started <= 1'b1;
-      last_closed <= closed_number;
+      last_closed <= block_started ? closed_number : first_number;
       crossing_open <= 1'b0;
       crossing_dropped <= 1'b0;
       west_count <= '0;

@@ -24,6 +24,8 @@ module stub_finder (
   logic [127:0] inner_data;
   logic [3:0]   outer_valid;
   logic [127:0] outer_data;
+  logic         start_marker;
+  logic [3:0]   start_number;
 
   logic [7:0]   ram_write;
   logic [63:0]  ram_write_address;
@@ -112,7 +114,9 @@ module stub_finder (
     .inner_valid      (inner_valid),
     .inner_data       (inner_data),
     .outer_valid      (outer_valid),
-    .outer_data       (outer_data)
+    .outer_data       (outer_data),
+    .start_marker     (start_marker),
+    .start_number     (start_number)
   );
 
   // Buffer, schedule and feed crossings
@@ -124,6 +128,8 @@ module stub_finder (
     .inner_data              (inner_data),
     .outer_valid             (outer_valid),
     .outer_data              (outer_data),
+    .start_marker            (start_marker),
+    .start_number            (start_number),
     .ram_write               (ram_write),
     .ram_write_address       (ram_write_address),
     .ram_write_data          (ram_write_data),
