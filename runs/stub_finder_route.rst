@@ -173,6 +173,75 @@ placement, grid        PASS
 macros                 PASS    with the tile's trial abstract
 =====================  ======  ===========================================
 
+Second pass on the tile's global-route views
+--------------------------------------------
+
+The second pass builds the top on views that the flow writes from the tile's
+global route (``make -f flow/Makefile tile-early-views``), so that the top is
+placed, clocked and routed while the tile is in detailed routing. Its GDS
+takes the final tile layout, and sign-off times it with the final views. The
+tile's clock insertion in these views is 1.40 to 1.68 ns at the slow corner,
+against 5.34 ns in the trial views of the first pass.
+
+Run G, the first tree on these views, kept the settings of the first pass.
+The tree over the 4.25 mm die was 19 to 20 levels deep, with buffers at most
+100 um apart, and the top's registers were clocked 4.45 ns after the clock
+port. Setup repair after the tree then strung 62 ``sg13g2_buf_1`` in series
+along one 1.5 mm net, one every 25 um::
+
+   outer_valid[0]$_DFF_PN0_/Q -> _19655_ (nand2_2) -> _19656_ (nor4_2)
+     -> rebuffer21398 ... rebuffer21337 (62 cells, 7.1 ns)
+     -> u_control.g_writer[4].u_writer.own_count[2]$_DFFE_PN0P_/D   -2.100 (VIOLATED)
+
+Run G2 added repeaters at most 400 um apart in placement
+(``repair_design -max_wire_length 400``). That inserted 3,630 buffers in 1,396
+nets, mostly over the SRAMs and tiles, and legalizing them moved cells up to
+472 um, so placement ended at -1.33 ns against -0.21 ns without it. It was
+stopped and the change dropped.
+
+Run J spaces the tree buffers up to 300 um apart, which took the register
+tree to 10 to 11 levels, and keeps ``sg13g2_buf_1`` out of repair after the
+tree. The chain removal of the first pass stays.
+
+==========================  ================  ================
+after the tree, slow        run G             run J
+==========================  ================  ================
+register tree depth         19 to 20          10 to 11
+clock at a feeder register  4.45 ns           3.59 ns
+clock at the tile pins      2.42 ns           1.54 ns
+setup WNS / TNS             -2.100 / -141.5   -0.665 / -79.6
+hold WNS (after repair)     +0.015            +0.005
+hold delay cells            1,916             1,544
+==========================  ================  ================
+
+The tile's registers are clocked about 1.6 ns after its pin, so the top's
+registers at about 3.5 ns sit level with them. Every one of run J's 290
+failing endpoints lay inside the lane writers (``u_descriptors`` entries and
+clock gate enables, ``used_slots``, ``unreleased_slots``, ``tail_slot``,
+``lane_last``). The worst path ran from lane 4's receiver register through the
+start decision that every writer repeated on all eight lanes' markers into
+writer 5's commit, about 35 logic levels and 6.4 ns of data path::
+
+   Startpoint: outer_valid[0]$_DFF_PN0_
+   Endpoint: u_control.g_writer[5].u_writer.u_descriptors.g_slot[1].u_gate.u_cell
+                               3.498    3.498   clock network delay (propagated)
+                               2.365    9.665   clock network delay (propagated)
+                                       -0.665   slack (VIOLATED)
+
+A clock gate is reached 1.13 ns before the register that launches into it,
+by its own delay and its subtree. Run J's global route repair read -1.38 ns
+(TNS -324) at the slow corner with the route's estimate. Its detailed route
+reached 98 violations after 6 iterations.
+
+The fix is in the RTL (commit f490308). The lane receivers decode the markers
+at the lane ports and register whether any lane has one and the lowest such
+lane's number beside the lane words, which adds no cycle. The writers and the
+scheduler start from these registers, and in a writer they reach only the
+started flag, the copy of R and the last closed crossing of a first marker.
+On the synthesized netlist with ideal wires, the worst path into a writer fell
+from 5.11 ns (39 cells) to 3.70 ns (21 cells). Run K builds the top on that
+RTL.
+
 Not done
 --------
 

@@ -27,7 +27,9 @@ foreach inst [$block getInsts] {
 set cells_before [llength [$block getInsts]]
 
 # Resize for setup, then add delay cells for hold
-# Setup repair keeps every buffer, because the delay cells of the neighbour inputs are buffers too.
+# Setup repair keeps every buffer, because the delay cells of the neighbour inputs are buffers too. The
+# incremental global route must be open, or resizing a cell crashes in the router's callback.
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100
 repair_hold
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
@@ -39,6 +41,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+global_route -end_incremental
 
 # Take every signal wire off and route globally again
 # Routing only the touched nets from an incremental global route left a diagonal segment on an untouched
