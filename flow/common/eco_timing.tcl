@@ -18,10 +18,12 @@ report_tns -min -digits 3
 
 # Lock the placed cells
 set locked {}
+set masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 set cells_before [llength [$block getInsts]]
@@ -34,7 +36,16 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -sk
 repair_hold
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
-# Legalize the new cells alone
+# Legalize the new and the resized cells alone
+# A resized cell grows in place and can overlap its neighbour, so it is freed for legalization.
+set resized 0
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "eco: $resized cells resized"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

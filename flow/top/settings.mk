@@ -112,6 +112,12 @@ export TOP_ROUTE_ITERATIONS := 64
 export TOP_ROUTE_THREADS := 8
 export TOP_ANTENNA_ROUNDS := 2
 
+# Timing ECO
+# The routed database that fill starts from: 12_route, or 12_2_route behind the timing ECO.
+TOP_ROUTED_STAGE := 12_2_route
+export TOP_ECO_SETUP_MARGIN := 0.20
+export TOP_ECO_HOLD_MARGIN := 0.06
+
 # Hand-off views
 TOP_ROUTED_IMAGE ?= $(ROOT)/runs/$(TOP)_routed.png
 TOP_MACRO_GDS := $(SRAM_KIT)/gds/$(TOP_LANE_SRAM).gds $(SRAM_KIT)/gds/$(TOP_STUB_SRAM).gds $(TOP_TILE_FINAL_DIR)/stub_tile.gds

@@ -229,6 +229,25 @@ $(TOP_BUILD)/12_route.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/12_route.odb: $(TOP_BUILD)/11_global_route.odb $(TOP_BUILD)/12_route.md5
 	$(call run_openroad,flow/common/detail_route.tcl)
 
+# Timing ECO
+# The stage times the detailed route on extracted wires, resizes for setup and adds delay cells for hold
+# among locked cells, and routes globally again; the next stage details that route.
+$(TOP_BUILD)/12_1_eco.md5: FORCE
+	$(call stamp,flow/common/open.tcl flow/common/eco_timing.tcl flow/common/extract.tcl flow/top/routing_setup.tcl,\
+	  $(call values,TOP_FREE_PORTS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS))
+
+$(TOP_BUILD)/12_1_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
+  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_FINE_RANGE=$(TOP_HOLD_FINE_RANGE) \
+  HOLD_COARSE_CELLS="$(TOP_HOLD_COARSE_CELLS)"
+$(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/12_route.odb $(TOP_BUILD)/12_1_eco.md5
+	$(call run_openroad,flow/common/eco_timing.tcl)
+
+$(TOP_BUILD)/12_2_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+  ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS)
+$(TOP_BUILD)/12_2_route.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/12_2_route.odb: $(TOP_BUILD)/12_1_eco.odb $(TOP_BUILD)/12_route.md5
+	$(call run_openroad,flow/common/detail_route.tcl)
+
 # Fill and final database
 top-final: $(TOP_BUILD)/final.odb $(call TOP_CORNER_REPORTS,final) $(TOP_ROUTED_IMAGE)
 
@@ -236,7 +255,7 @@ $(TOP_BUILD)/final.md5: FORCE
 	$(call stamp,flow/common/open.tcl flow/common/final.tcl,$(call values,FILL_CELLS))
 
 $(TOP_BUILD)/final.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/12_route.odb $(TOP_BUILD)/final.md5
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_ROUTED_STAGE).odb $(TOP_BUILD)/final.md5
 	$(call run_openroad,flow/common/final.tcl)
 
 $(eval $(call top_report,final,slow,extract))
