@@ -34,6 +34,41 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100
 repair_hold
+
+# Mend the hold misses that repair_hold leaves
+# On the tile, repair_hold left the readout inputs behind their port buffers at -0.017 ns, unchanged after
+# inserting 15 cells elsewhere, while setup at the slow corner had 0.78 ns to spare on them. A delay cell
+# goes straight before each D pin that still misses the hold margin, where its setup slack is at least
+# ECO_SETUP_FLOOR, in up to three rounds. New nets have no extracted wires; the cell stands beside the pin.
+set mended 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 500 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    if {[get_property $pin slack_max] < $::env(ECO_SETUP_FLOOR)} {
+      puts "eco: [get_full_name $pin] keeps its hold miss, setup slack [get_property $pin slack_max]"
+      continue
+    }
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+    incr mended
+  }
+  puts "eco: round $round put delay cells before [llength $pins] pins"
+}
+puts "eco: $mended delay cells put before D pins"
+report_worst_slack -min -digits 3
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
 # Legalize the new and the resized cells alone

@@ -99,3 +99,7 @@ export TILE_ANTENNA_ROUNDS := 3
 # the fast one, which the flow's extraction does not, so the ECO repairs with wider margins.
 export TILE_ECO_SETUP_MARGIN := 0.20
 export TILE_ECO_HOLD_MARGIN := 0.06
+# A hold miss that repair_hold leaves gets a delay cell before its D pin where setup keeps this slack,
+# which covers the cell's delay at the slow corner (about 0.25 ns) and the setup margin.
+export TILE_ECO_SETUP_FLOOR := 0.50
+export TILE_ECO_HOLD_CELL := sg13g2_dlygate4sd1_1

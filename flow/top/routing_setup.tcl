@@ -31,3 +31,4 @@ if {[info commands detailed_placement_in_reach] eq ""} {
     detailed_placement_in_reach {*}$args
   }
 }
+

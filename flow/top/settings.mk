@@ -117,6 +117,10 @@ export TOP_ANTENNA_ROUNDS := 2
 TOP_ROUTED_STAGE := 12_2_route
 export TOP_ECO_SETUP_MARGIN := 0.20
 export TOP_ECO_HOLD_MARGIN := 0.06
+# A hold miss that repair_hold leaves gets a delay cell before its D pin where setup keeps this slack,
+# which covers the cell's delay at the slow corner (about 0.25 ns) and the setup margin.
+export TOP_ECO_SETUP_FLOOR := 0.50
+export TOP_ECO_HOLD_CELL := sg13g2_dlygate4sd1_1
 
 # Hand-off views
 TOP_ROUTED_IMAGE ?= $(ROOT)/runs/$(TOP)_routed.png

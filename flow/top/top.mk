@@ -200,10 +200,10 @@ $(TOP_BUILD)/10_prepare.odb: $(TOP_BUILD)/9_cts.odb $(TOP_BUILD)/10_prepare.md5
 	$(call run_openroad,flow/top/prepare_route.tcl)
 
 # Global route
-top-global-route: $(TOP_BUILD)/11_global_route.odb $(call TOP_CORNER_REPORTS,11_global_route)
+top-global-route: $(TOP_BUILD)/11_2_reroute.odb $(call TOP_CORNER_REPORTS,11_2_reroute)
 
 $(TOP_BUILD)/11_global_route.md5: FORCE
-	$(call stamp,flow/common/open.tcl flow/common/global_route.tcl flow/top/routing_setup.tcl $(TOP_FUNC_SDC),\
+	$(call stamp,flow/common/open.tcl flow/top/global_route.tcl flow/top/routing_setup.tcl $(TOP_FUNC_SDC),\
 	  $(call values,TOP_FREE_PORTS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_LAYER_ADJUSTMENTS \
 	    TOP_ROUTE_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS ANTENNA_CELL))
 
@@ -211,10 +211,19 @@ $(TOP_BUILD)/11_global_route.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FRE
   SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   HOLD_FINE_RANGE=$(TOP_HOLD_FINE_RANGE) HOLD_COARSE_CELLS="$(TOP_HOLD_COARSE_CELLS)"
 $(TOP_BUILD)/11_global_route.odb: $(TOP_BUILD)/10_prepare.odb $(TOP_BUILD)/11_global_route.md5
-	$(call run_openroad,flow/common/global_route.tcl)
+	$(call run_openroad,flow/top/global_route.tcl)
 
-$(eval $(call top_report,11_global_route,slow,global_routing))
-$(eval $(call top_report,11_global_route,fast,global_routing))
+# Global route of the repaired placement, in a session of its own
+$(TOP_BUILD)/11_2_reroute.md5: FORCE
+	$(call stamp,flow/common/open.tcl flow/top/reroute.tcl flow/top/routing_setup.tcl $(TOP_FUNC_SDC),\
+	  $(call values,TOP_FREE_PORTS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_LAYER_ADJUSTMENTS))
+
+$(TOP_BUILD)/11_2_reroute.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" CLOCK_TREE_BUILT=1
+$(TOP_BUILD)/11_2_reroute.odb: $(TOP_BUILD)/11_global_route.odb $(TOP_BUILD)/11_2_reroute.md5
+	$(call run_openroad,flow/top/reroute.tcl)
+
+$(eval $(call top_report,11_2_reroute,slow,global_routing))
+$(eval $(call top_report,11_2_reroute,fast,global_routing))
 
 # Detailed route
 top-route: $(TOP_BUILD)/12_route.odb
@@ -226,7 +235,7 @@ $(TOP_BUILD)/12_route.md5: FORCE
 $(TOP_BUILD)/12_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS)
 $(TOP_BUILD)/12_route.odb: private THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/12_route.odb: $(TOP_BUILD)/11_global_route.odb $(TOP_BUILD)/12_route.md5
+$(TOP_BUILD)/12_route.odb: $(TOP_BUILD)/11_2_reroute.odb $(TOP_BUILD)/12_route.md5
 	$(call run_openroad,flow/common/detail_route.tcl)
 
 # Timing ECO
@@ -234,10 +243,12 @@ $(TOP_BUILD)/12_route.odb: $(TOP_BUILD)/11_global_route.odb $(TOP_BUILD)/12_rout
 # among locked cells, and routes globally again; the next stage details that route.
 $(TOP_BUILD)/12_1_eco.md5: FORCE
 	$(call stamp,flow/common/open.tcl flow/common/eco_timing.tcl flow/common/extract.tcl flow/top/routing_setup.tcl,\
-	  $(call values,TOP_FREE_PORTS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS))
+	  $(call values,TOP_FREE_PORTS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS \
+	    TOP_ECO_SETUP_FLOOR TOP_ECO_HOLD_CELL))
 
 $(TOP_BUILD)/12_1_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
   SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_FINE_RANGE=$(TOP_HOLD_FINE_RANGE) \
+  ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) \
   HOLD_COARSE_CELLS="$(TOP_HOLD_COARSE_CELLS)"
 $(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/12_route.odb $(TOP_BUILD)/12_1_eco.md5
 	$(call run_openroad,flow/common/eco_timing.tcl)
