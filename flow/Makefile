@@ -266,8 +266,10 @@ $(TILE_BUILD)/reports/10_final.png: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/comm
 tile-gds: $(TILE_BUILD)/$(TILE).gds
 
 $(TILE_BUILD)/$(TILE).gds: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/common/stream.py
+	@rm -f $@
 	cd $(ROOT) && STREAM_INPUT=$(TILE_BUILD)/10_final.def STREAM_OUTPUT=$@ DESIGN_NAME=$(TILE) \
 	  $(KLAYOUT) -zz -r flow/common/stream.py 2>&1 | tee $(TILE_BUILD)/logs/stream.log
+	@test -s $@ || { echo 'stream: no GDS written'; exit 1; }
 
 # Views for the top
 # Each corner's Liberty view is written in a session that loads that corner alone, because with several

@@ -38,36 +38,63 @@ repair_hold
 # Mend the hold misses that repair_hold leaves
 # On the tile, repair_hold left the readout inputs behind their port buffers at -0.017 ns, unchanged after
 # inserting 15 cells elsewhere, while setup at the slow corner had 0.78 ns to spare on them. A delay cell
-# goes straight before each D pin that still misses the hold margin, where its setup slack is at least
-# ECO_SETUP_FLOOR, in up to three rounds. New nets have no extracted wires; the cell stands beside the pin.
+# goes in where a hold miss remains, in up to three rounds: before the input of the buffer that drives the
+# endpoint, where there is one, since a delay cell behind a port buffer that drives a wire across the tile
+# saw a slew of 1.1 ns and took 0.65 ns at the slow corner; else before the endpoint itself. It goes in
+# only where setup keeps ECO_SETUP_FLOOR at the point of insertion. New nets have no extracted wires; the
+# cell stands beside the pin that it drives.
+proc eco_hold_target {pin} {
+  set net [get_nets -of_objects $pin]
+  set drivers [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] == 1} {
+    set cell [get_cells -of_objects $drivers]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      return [list [get_pins -of_objects $cell -filter "direction==input"] $drivers]
+    }
+  }
+  return [list $pin $pin]
+}
 set mended 0
 for {set round 1} {$round <= 3} {incr round} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 500 \
-      -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} {
+  # The endpoints are read from the text of report_checks, because get_property on the path ends of
+  # find_timing_paths crashed in sta::Properties::getProperty once repair_hold had inserted 80 cells.
+  report_worst_slack -min -digits 3
+  set targets [dict create]
+  sta::redirect_string_begin
+  report_checks -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1 \
+    -format end -digits 3
+  set ends [sta::redirect_string_end]
+  foreach line [split $ends "\n"] {
+    if {![regexp {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+\S+\s+\((VIOLATED|MET)\)} $line -> name]} {
       continue
     }
-    if {[get_property $pin slack_max] < $::env(ECO_SETUP_FLOOR)} {
-      puts "eco: [get_full_name $pin] keeps its hold miss, setup slack [get_property $pin slack_max]"
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      puts "eco: endpoint $name not found, left as it is"
       continue
     }
-    lappend pins $pin
+    lassign [eco_hold_target $pin] target timed
+    set setup [get_property $timed slack_max]
+    if {$setup < $::env(ECO_SETUP_FLOOR)} {
+      puts "eco: [get_full_name $pin] keeps its hold miss, setup slack $setup at [get_full_name $timed]"
+      continue
+    }
+    dict set targets [get_full_name $target] $target
   }
-  if {![llength $pins]} {
+  if {![dict size $targets]} {
     break
   }
-  foreach pin $pins {
-    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
-    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+  dict for {name target} $targets {
+    set location [[[sta::sta_to_db_pin $target] getInst] getLocation]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $target \
       -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
       -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
     incr mended
   }
-  puts "eco: round $round put delay cells before [llength $pins] pins"
+  puts "eco: round $round put delay cells before [dict size $targets] pins"
 }
-puts "eco: $mended delay cells put before D pins"
+puts "eco: $mended delay cells put in"
 report_worst_slack -min -digits 3
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 

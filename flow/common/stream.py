@@ -24,12 +24,21 @@ layout = pya.Layout()
 layout.read(def_path, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"stream: no cell {design} in {def_path}")
+    print(f"stream: FAIL no cell {design} in {def_path}", flush=True)
+    os._exit(1)
+
+def fail(message):
+    # KLayout catches SystemExit from a script and leaves with status 0, so the stream leaves at once
+    print(f"stream: FAIL {message}", flush=True)
+    os._exit(1)
+
 
 # Replace the abstracts by the kit's cell layouts
+abstracts = []
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        abstracts.append(cell.name)
 for path in [os.environ["SC_GDS"]] + os.environ.get("MACRO_GDS", "").split():
     layout.read(path)
 
@@ -37,12 +46,13 @@ for path in [os.environ["SC_GDS"]] + os.environ.get("MACRO_GDS", "").split():
 output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(design).copy_tree(top)
-empty = [cell.name for cell in output.each_cell() if cell.is_empty()]
+# Every cell that the DEF placed must have found its layout; the SRAM layouts hold empty cells of their own
+empty = [name for name in abstracts if output.cell(name) is not None and output.cell(name).is_empty()]
 if empty:
-    sys.exit(f"stream: cells without layout: {' '.join(sorted(empty))}")
+    fail(f"cells without layout: {' '.join(sorted(empty))}")
 orphans = [cell.name for cell in output.each_cell() if cell.name != design and cell.parent_cells() == 0]
 if orphans:
-    sys.exit(f"stream: cells outside {design}: {' '.join(sorted(orphans))}")
+    fail(f"cells outside {design}: {' '.join(sorted(orphans))}")
 
 output.write(gds_path)
 print(f"stream: wrote {gds_path}, {output.cells()} cells")

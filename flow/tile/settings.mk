@@ -98,8 +98,10 @@ export TILE_ANTENNA_ROUNDS := 3
 # The sign-off extraction scales the platform's nominal capacitance by 1.12 at the slow corner and 0.88 at
 # the fast one, which the flow's extraction does not, so the ECO repairs with wider margins.
 export TILE_ECO_SETUP_MARGIN := 0.20
-export TILE_ECO_HOLD_MARGIN := 0.06
-# A hold miss that repair_hold leaves gets a delay cell before its D pin where setup keeps this slack,
+# The hold margin also covers the new global and detailed route after the ECO, which moved a readout
+# input's hold slack from +0.061 ns to -0.044 ns at the fast corner.
+export TILE_ECO_HOLD_MARGIN := 0.12
+# A hold miss that repair_hold leaves gets a delay cell where setup keeps this slack,
 # which covers the cell's delay at the slow corner (about 0.25 ns) and the setup margin.
 export TILE_ECO_SETUP_FLOOR := 0.50
 export TILE_ECO_HOLD_CELL := sg13g2_dlygate4sd1_1

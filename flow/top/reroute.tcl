@@ -1,11 +1,25 @@
 # Global route of the repaired top
 # The repair stage leaves its placement unrouted after the last legalization. This session routes it
-# globally once, so that the layer and region adjustments are applied once, and times the route.
+# globally once and repairs setup again on that route: the first repair had timed the new buffers' nets
+# on the old routes, and with their own routes a few weak drivers of long nets missed by up to 2.24 ns.
+# The changes of this second repair are few, so they are routed incrementally.
 source flow/common/open.tcl
 set reports $::env(REPORT_DIR)
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
 global_route -congestion_iterations 50 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+read_constraints
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 50 -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_repair.rpt
+check_placement -verbose
 check_antennas -report_file $reports/${stage}_antennas.txt
 
 estimate_parasitics -global_routing

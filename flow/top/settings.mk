@@ -31,6 +31,11 @@ TOP_MACRO_LIBS_SLOW := $(SRAM_KIT)/lib/$(TOP_LANE_SRAM)_slow_1p08V_125C.lib \
   $(SRAM_KIT)/lib/$(TOP_STUB_SRAM)_slow_1p08V_125C.lib $(TOP_TILE_LIB_SLOW)
 TOP_MACRO_LIBS_FAST := $(SRAM_KIT)/lib/$(TOP_LANE_SRAM)_fast_1p32V_m55C.lib \
   $(SRAM_KIT)/lib/$(TOP_STUB_SRAM)_fast_1p32V_m55C.lib $(TOP_TILE_LIB_FAST)
+# The timing ECO and the reports after it time the tiles with their final views, as sign-off does.
+TOP_FINAL_TILE_LIB_SLOW := $(TOP_TILE_FINAL_DIR)/stub_tile_slow.lib
+TOP_FINAL_TILE_LIB_FAST := $(TOP_TILE_FINAL_DIR)/stub_tile_fast.lib
+TOP_FINAL_MACRO_LIBS_SLOW := $(filter-out $(TOP_TILE_LIB_SLOW),$(TOP_MACRO_LIBS_SLOW)) $(TOP_FINAL_TILE_LIB_SLOW)
+TOP_FINAL_MACRO_LIBS_FAST := $(filter-out $(TOP_TILE_LIB_FAST),$(TOP_MACRO_LIBS_FAST)) $(TOP_FINAL_TILE_LIB_FAST)
 
 # Synthesis
 TOP_SYNTH_BLACKBOXES := stub_tile
@@ -116,8 +121,10 @@ export TOP_ANTENNA_ROUNDS := 2
 # The routed database that fill starts from: 12_route, or 12_2_route behind the timing ECO.
 TOP_ROUTED_STAGE := 12_2_route
 export TOP_ECO_SETUP_MARGIN := 0.20
-export TOP_ECO_HOLD_MARGIN := 0.06
-# A hold miss that repair_hold leaves gets a delay cell before its D pin where setup keeps this slack,
+# The hold margin also covers the new global and detailed route after the ECO, which on the tile moved a
+# hold slack by 0.10 ns.
+export TOP_ECO_HOLD_MARGIN := 0.10
+# A hold miss that repair_hold leaves gets a delay cell where setup keeps this slack,
 # which covers the cell's delay at the slow corner (about 0.25 ns) and the setup margin.
 export TOP_ECO_SETUP_FLOOR := 0.50
 export TOP_ECO_HOLD_CELL := sg13g2_dlygate4sd1_1

@@ -165,7 +165,7 @@ clean-top:
 # Each report session loads one corner, so that its slack is that corner's alone.
 define top_report
 $(TOP_BUILD)/reports/$(1)_$(2)_setup.txt: $(TOP_BUILD)/$(1).odb $(ROOT)/flow/common/report.tcl $(ROOT)/$(TOP_FUNC_SDC)
-	cd $(ROOT) && STAGE_INPUT=$$< $$(LEVEL_ENV) CLOCK_TREE_BUILT=1 CORNERS=$(2) REPORT_STAGE=$(1)_$(2) \
+	cd $(ROOT) && STAGE_INPUT=$$< $$(LEVEL_ENV) $(4) CLOCK_TREE_BUILT=1 CORNERS=$(2) REPORT_STAGE=$(1)_$(2) \
 	  REPORT_PARASITICS=$(3) $$(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) flow/common/report.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/$(1)_$(2)_report.log
 endef
@@ -216,9 +216,10 @@ $(TOP_BUILD)/11_global_route.odb: $(TOP_BUILD)/10_prepare.odb $(TOP_BUILD)/11_gl
 # Global route of the repaired placement, in a session of its own
 $(TOP_BUILD)/11_2_reroute.md5: FORCE
 	$(call stamp,flow/common/open.tcl flow/top/reroute.tcl flow/top/routing_setup.tcl $(TOP_FUNC_SDC),\
-	  $(call values,TOP_FREE_PORTS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_LAYER_ADJUSTMENTS))
+	  $(call values,TOP_FREE_PORTS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_LAYER_ADJUSTMENTS TOP_ROUTE_SETUP_MARGIN))
 
-$(TOP_BUILD)/11_2_reroute.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" CLOCK_TREE_BUILT=1
+$(TOP_BUILD)/11_2_reroute.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
+  SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN)
 $(TOP_BUILD)/11_2_reroute.odb: $(TOP_BUILD)/11_global_route.odb $(TOP_BUILD)/11_2_reroute.md5
 	$(call run_openroad,flow/top/reroute.tcl)
 
@@ -242,16 +243,18 @@ $(TOP_BUILD)/12_route.odb: $(TOP_BUILD)/11_2_reroute.odb $(TOP_BUILD)/12_route.m
 # The stage times the detailed route on extracted wires, resizes for setup and adds delay cells for hold
 # among locked cells, and routes globally again; the next stage details that route.
 $(TOP_BUILD)/12_1_eco.md5: FORCE
-	$(call stamp,flow/common/open.tcl flow/common/eco_timing.tcl flow/common/extract.tcl flow/top/routing_setup.tcl,\
+	$(call stamp,flow/common/open.tcl flow/top/eco_timing.tcl flow/common/eco_timing.tcl flow/common/extract.tcl flow/top/routing_setup.tcl,\
 	  $(call values,TOP_FREE_PORTS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS \
 	    TOP_ECO_SETUP_FLOOR TOP_ECO_HOLD_CELL))
 
 $(TOP_BUILD)/12_1_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
   SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_FINE_RANGE=$(TOP_HOLD_FINE_RANGE) \
   ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) \
+  MACRO_LIBS_SLOW="$(TOP_FINAL_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_FINAL_MACRO_LIBS_FAST)" \
   HOLD_COARSE_CELLS="$(TOP_HOLD_COARSE_CELLS)"
-$(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/12_route.odb $(TOP_BUILD)/12_1_eco.md5
-	$(call run_openroad,flow/common/eco_timing.tcl)
+$(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/12_route.odb $(TOP_BUILD)/12_1_eco.md5 $(TOP_FINAL_TILE_LIB_SLOW) \
+  $(TOP_FINAL_TILE_LIB_FAST)
+	$(call run_openroad,flow/top/eco_timing.tcl)
 
 $(TOP_BUILD)/12_2_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS)
@@ -269,8 +272,9 @@ $(TOP_BUILD)/final.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_ROUTED_STAGE).odb $(TOP_BUILD)/final.md5
 	$(call run_openroad,flow/common/final.tcl)
 
-$(eval $(call top_report,final,slow,extract))
-$(eval $(call top_report,final,fast,extract))
+TOP_FINAL_LIBS_ENV = MACRO_LIBS_SLOW="$(TOP_FINAL_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_FINAL_MACRO_LIBS_FAST)"
+$(eval $(call top_report,final,slow,extract,$$(TOP_FINAL_LIBS_ENV)))
+$(eval $(call top_report,final,fast,extract,$$(TOP_FINAL_LIBS_ENV)))
 
 # The routed picture is drawn by KLayout from the final DEF.
 $(TOP_ROUTED_IMAGE): $(TOP_BUILD)/final.odb $(ROOT)/flow/common/image.py
@@ -288,8 +292,10 @@ $(TOP_BUILD)/$(TOP).v: $(TOP_BUILD)/final.odb $(ROOT)/flow/common/handoff.tcl $(
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/handoff.tcl 2>&1 | tee $(TOP_BUILD)/logs/handoff.log
 
 $(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/final.odb $(ROOT)/flow/common/stream.py $(TOP_TILE_FINAL_DIR)/stub_tile.gds
+	@rm -f $@
 	cd $(ROOT) && STREAM_INPUT=$(TOP_BUILD)/final.def STREAM_OUTPUT=$@ DESIGN_NAME=$(TOP) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	  MACRO_GDS="$(TOP_MACRO_GDS)" $(KLAYOUT) -zz -r flow/common/stream.py 2>&1 | tee $(TOP_BUILD)/logs/stream.log
+	@test -s $@ || { echo 'stream: no GDS written'; exit 1; }
 
 $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb $(ROOT)/flow/top/views.tcl
 	cd $(ROOT) && STAGE_INPUT=$< VIEW_LEF=$(TOP_BUILD)/$(TOP).lef VIEW_NETLIST=$(TOP_BUILD)/final.v \
