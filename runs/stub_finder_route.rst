@@ -242,6 +242,57 @@ On the synthesized netlist with ideal wires, the worst path into a writer fell
 from 5.11 ns (39 cells) to 3.70 ns (21 cells). Run K builds the top on that
 RTL.
 
+Third pass: run L on the registered start decision
+---------------------------------------------------
+
+Run L rebuilds both levels from a clean build folder on the RTL of commit
+f490308 and the flow of this record's commit. The tile's views for the top
+come from its global route, as in run K.
+
+After the tree, the top's setup was -0.184 ns (TNS -1.2) and its hold +0.004
+ns at the slow corner, against -0.665 ns (TNS -79.6) in run J; the lane
+receivers' registered start decision took the writers off the worst paths.
+
+The global-route stage first ran as in run J. Its setup repair reached
+-0.037 ns, and its hold repair, on a route estimate of -0.485 ns, added 1,318
+delay cells, 244 of them in the 80 um strip between the west edge and the
+SRAMs. Legalization then moved cells 83,700 um in all (up to 312 um), and the
+incremental global route that followed ran for more than an hour on one
+thread; it was stopped. A full global route in place of the incremental one,
+and then the same route in a session of its own, both overflowed::
+
+   Metal2   147671    74791   50.65%   1 / 2 /  272
+   Metal3   395161   197495   49.98%   3 / 1 /  182
+   Metal4   367322    88326   24.05%   1 / 3 /  808
+   Metal5   583582   189695   32.51%   6 / 1 /  583
+   Total   1493736   550307   36.84%  11 / 7 / 1845
+
+against 0 overflow and 466,185 of demand for the route of the same design
+before its repairs. The overflow lay around the upper-left SRAMs (x below
+750 um, y above 1,000 um), where the displaced cells had gone.
+
+The stage now has its own script (``flow/top/global_route.tcl``): global
+route, antenna repair, repair of slew and capacitance, setup repair, and no
+hold repair, which the timing ECO makes on extracted wires. A new stage
+(``flow/top/reroute.tcl``, ``11_2_reroute``) routes the repaired placement
+globally in a session of its own and repairs setup once more on that route,
+with its few changes routed incrementally. Its route had no overflow
+(31.3% of the resources) and read -1.659 ns of setup (TNS -17.1) on 22
+registers of the configuration readback (``cfg_data``), behind a 2-input NAND
+whose net runs around the inner SRAM row, and -0.500 ns of hold. The
+detailed route (``12_route``) reached no violation in five iterations, 27
+minutes on eight threads, and two rounds of antenna repair left one net.
+
+Sign-off of the routed top before the ECO (run on ``12_route`` with fill, in
+a separate folder) read::
+
+   fail setup/func/slow_1p08V_125C: -5.1342 ns, ...stream_address[3]$_DFFE_PN0P_/Q to cfg_data[25]$_DFF_P_/D; 308 of 12561 endpoints miss, by 209.7 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.21764 ns, ...u_descriptors.entries[66]$_DFF_P_/Q to ...u_feeder.entry_valid[1]$_DFFE_PN0P_/SCD; 396 of 12560 endpoints miss
+
+with the NAND driving 562 fF at a slew of 5.2 ns. The top's ECO
+(``flow/top/eco_timing.tcl``) therefore repairs slew and capacitance before
+the common ECO's setup repair, and it times the tiles with their final views.
+
 Not done
 --------
 

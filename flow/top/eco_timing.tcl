@@ -1,15 +1,73 @@
 # Timing ECO of the top
-# The top runs the common ECO with a repair of slew, capacitance and fanout ahead of its setup repair.
-# Before the ECO, sign-off read a 2-input NAND that drives 562 fF around an SRAM row, with a slew of
-# 5.2 ns, and the paths behind it missed setup by up to 5.13 ns; timing repair alone does not mend slew.
-# The repair runs once, inside the ECO's incremental global route, where the common script calls
-# repair_timing -setup.
+# The top runs the common ECO with two repairs ahead of its setup repair, made where the common script
+# first calls repair_timing -setup, inside its incremental global route.
+#
+# Slew, capacitance and fanout: before the ECO, sign-off read a 2-input NAND that drives 562 fF around an
+# SRAM row, with a slew of 5.2 ns, and the paths behind it missed setup by up to 5.13 ns; timing repair
+# alone does not mend slew.
+#
+# Clock leaves: the tree builder's buffers were legalized into the free strips beside the tiles, so that
+# 242 leaf buffers stand more than 150 um from their farthest sink, and sign-off read 48 register clock
+# pins over the 150 ps slew limit at the typical corner (up to 188 ps), behind sg13g2_buf_8 leaves at the
+# east edge of tile 3 that drive sinks up to 880 um away. Each leaf buffer whose farthest sink lies more
+# than ECO_CLOCK_LEAF_REACH away is moved to the centre of its sinks and legalized with the new cells; its
+# longer input net is driven by the tree's larger buffers.
+proc eco_move_clock_leaves {} {
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set drivers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $drivers] != 1 || ![llength $sinks]} {
+      continue
+    }
+    set buffer [[lindex $drivers 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set leaf 1
+    set sum_x 0
+    set sum_y 0
+    lassign [$buffer getLocation] bx by
+    set reach 0
+    foreach sink $sinks {
+      set inst [$sink getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set reach [expr {max($reach, abs($x - $bx) + abs($y - $by))}]
+    }
+    if {!$leaf || [ord::dbu_to_microns $reach] <= $::env(ECO_CLOCK_LEAF_REACH)} {
+      continue
+    }
+    set count [llength $sinks]
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+  puts "eco: $moved clock leaf buffers moved to their sinks"
+}
+
 rename repair_timing eco_repair_timing
 proc repair_timing {args} {
   if {[lsearch -exact $args -setup] >= 0 && ![info exists ::eco_design_repaired]} {
     set ::eco_design_repaired 1
     repair_design
     puts "eco: slew, capacitance and fanout repaired"
+    eco_move_clock_leaves
   }
   eco_repair_timing {*}$args
 }

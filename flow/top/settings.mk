@@ -116,6 +116,9 @@ export TOP_ROUTE_SETUP_MARGIN := 0.05
 export TOP_ROUTE_ITERATIONS := 64
 export TOP_ROUTE_THREADS := 8
 export TOP_ANTENNA_ROUNDS := 2
+# The route after the ECO repairs antennas in three rounds: two left one lane input over the ratio (248
+# against 200) in the first routed top.
+export TOP_ECO_ANTENNA_ROUNDS := 3
 
 # Timing ECO
 # The routed database that fill starts from: 12_route, or 12_2_route behind the timing ECO.
@@ -128,6 +131,8 @@ export TOP_ECO_HOLD_MARGIN := 0.10
 # which covers the cell's delay at the slow corner (about 0.25 ns) and the setup margin.
 export TOP_ECO_SETUP_FLOOR := 0.50
 export TOP_ECO_HOLD_CELL := sg13g2_dlygate4sd1_1
+# A clock leaf buffer whose farthest sink lies further than this (um) is moved to its sinks.
+export TOP_ECO_CLOCK_LEAF_REACH := 250
 
 # Hand-off views
 TOP_ROUTED_IMAGE ?= $(ROOT)/runs/$(TOP)_routed.png

@@ -245,21 +245,25 @@ $(TOP_BUILD)/12_route.odb: $(TOP_BUILD)/11_2_reroute.odb $(TOP_BUILD)/12_route.m
 $(TOP_BUILD)/12_1_eco.md5: FORCE
 	$(call stamp,flow/common/open.tcl flow/top/eco_timing.tcl flow/common/eco_timing.tcl flow/common/extract.tcl flow/top/routing_setup.tcl,\
 	  $(call values,TOP_FREE_PORTS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS \
-	    TOP_ECO_SETUP_FLOOR TOP_ECO_HOLD_CELL))
+	    TOP_ECO_SETUP_FLOOR TOP_ECO_HOLD_CELL TOP_ECO_CLOCK_LEAF_REACH))
 
 $(TOP_BUILD)/12_1_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
   SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_FINE_RANGE=$(TOP_HOLD_FINE_RANGE) \
-  ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) \
+  ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_CLOCK_LEAF_REACH=$(TOP_ECO_CLOCK_LEAF_REACH) \
   MACRO_LIBS_SLOW="$(TOP_FINAL_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_FINAL_MACRO_LIBS_FAST)" \
   HOLD_COARSE_CELLS="$(TOP_HOLD_COARSE_CELLS)"
 $(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/12_route.odb $(TOP_BUILD)/12_1_eco.md5 $(TOP_FINAL_TILE_LIB_SLOW) \
   $(TOP_FINAL_TILE_LIB_FAST)
 	$(call run_openroad,flow/top/eco_timing.tcl)
 
+$(TOP_BUILD)/12_2_route.md5: FORCE
+	$(call stamp,flow/common/open.tcl flow/common/detail_route.tcl,\
+	  $(call values,TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_ECO_ANTENNA_ROUNDS ANTENNA_CELL))
+
 $(TOP_BUILD)/12_2_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
-  ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS)
+  ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS)
 $(TOP_BUILD)/12_2_route.odb: private THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/12_2_route.odb: $(TOP_BUILD)/12_1_eco.odb $(TOP_BUILD)/12_route.md5
+$(TOP_BUILD)/12_2_route.odb: $(TOP_BUILD)/12_1_eco.odb $(TOP_BUILD)/12_2_route.md5
 	$(call run_openroad,flow/common/detail_route.tcl)
 
 # Fill and final database
