@@ -226,16 +226,16 @@ $(TILE_BUILD)/9_route.odb: $(TILE_BUILD)/8_global_route.odb $(TILE_BUILD)/9_rout
 # readout bus behind a port buffer that drives the bus across the tile. The ECO resizes and adds delay
 # cells on the routed database and routes only their nets again.
 $(TILE_BUILD)/9_1_eco.md5: FORCE
-	$(call stamp,flow/common/open.tcl flow/common/eco_timing.tcl flow/common/extract.tcl,\
+	$(call stamp,flow/common/open.tcl flow/tile/eco_timing.tcl flow/common/eco_timing.tcl flow/common/extract.tcl,\
 	  $(call values,TILE_ECO_SETUP_MARGIN TILE_ECO_HOLD_MARGIN TILE_HOLD_FINE_RANGE TILE_HOLD_COARSE_CELLS \
-	    TILE_ECO_SETUP_FLOOR TILE_ECO_HOLD_CELL))
+	    TILE_ECO_SETUP_FLOOR TILE_ECO_HOLD_CELL TILE_ECO_SLEW_MARGIN))
 
 $(TILE_BUILD)/9_1_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TILE_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
   SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) HOLD_FINE_RANGE=$(TILE_HOLD_FINE_RANGE) \
-  ECO_SETUP_FLOOR=$(TILE_ECO_SETUP_FLOOR) ECO_HOLD_CELL=$(TILE_ECO_HOLD_CELL) \
+  ECO_SETUP_FLOOR=$(TILE_ECO_SETUP_FLOOR) ECO_HOLD_CELL=$(TILE_ECO_HOLD_CELL) ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) \
   HOLD_COARSE_CELLS="$(TILE_HOLD_COARSE_CELLS)"
 $(TILE_BUILD)/9_1_eco.odb: $(TILE_BUILD)/9_route.odb $(TILE_BUILD)/9_1_eco.md5
-	$(call run_openroad,flow/common/eco_timing.tcl)
+	$(call run_openroad,flow/tile/eco_timing.tcl)
 
 # Detailed route of the ECO
 $(TILE_BUILD)/9_2_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) \

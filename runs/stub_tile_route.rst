@@ -230,6 +230,50 @@ own steps before the router had written it. Which one was not found. The stage n
 takes every signal wire off and routes globally again, and ``9_2_route``
 details the result with the tile's route script.
 
+Run L: rebuild on the registered start decision, and the ECO reworked
+----------------------------------------------------------------------
+
+Run L rebuilds the tile from a clean build folder on the RTL of commit
+f490308. Placement, tree and global route took four minutes; the global
+route read -0.008 ns of setup at the slow corner and +0.001 ns of hold at
+the fast one. The detailed route reached no violation in 16 minutes on
+eight threads, and antennas were clean.
+
+The ECO went through four versions in this run, each judged on the final
+database's extracted timing (``reports/10_final_*``) or on sign-off:
+
+1. As committed before, with incremental global routing around the repairs:
+   legalization stopped with ``input8407 (sg13g2_buf_2) overlaps input8406
+   (sg13g2_buf_1)``, because a cell that setup repair had upsized stayed
+   locked. Resized cells are now legalized with the new ones.
+2. repair_hold inserted 15 cells but left its two worst endpoints, readout
+   inputs at -0.017 ns, unchanged, although they had 0.78 ns of setup to
+   spare. After the route the final read -0.034 ns of hold. A mending step
+   now puts a delay cell before each remaining endpoint.
+3. With the delay cell straight before the D pin, the cell stood behind a
+   port buffer (``sg13g2_buf_1``) that drives a wire across the tile, saw a
+   slew of 1.1 ns and took 0.65 ns at the slow corner; setup fell to +0.029
+   ns, and hold read -0.044 ns because the new route moved another readout
+   input's slack by 0.10 ns. The cell now goes before the input of the
+   buffer that drives the endpoint, the hold margin is 0.12 ns, and
+   endpoints are read from the text of ``report_checks``, because
+   ``get_property`` on the path ends of ``find_timing_paths`` crashed
+   (``sta::Properties::getProperty``, an assertion on the edge table) after
+   repair_hold had inserted 80 cells.
+4. The third version's final read setup -0.001 ns and hold +0.012 ns with
+   the flow's extraction; its sign-off read::
+
+      fail slew/func/slow_1p08V_125C: 5 pins over; worst u_bounds.g_copy[3].column_high_q[1]$_DFF_P_/D 2.535 ns (at most 2.507)
+      fail setup/func/slow_1p08V_125C: -0.1575 ns, readout_in[42] to readout_out[42]$_DFF_PN0_/D; 6 of 7853 endpoints miss
+      fail hold/func/fast_1p32V_m40C: -0.028238 ns, readout_in[10] to readout_out[10]$_DFF_PN0_/D; 1 of 7853 endpoints miss
+
+   and passed DRC, LVS, antennas, the grid, IR drop, power and the
+   benches. On the readout paths sign-off read setup 0.25 ns worse than the
+   ECO's own timing, by its capacitance scaling on the long wire. The
+   fourth version (``flow/tile/eco_timing.tcl``) repairs slew and
+   capacitance with 10% of the limits kept free before the setup repair,
+   and repairs setup with a margin of 0.35 ns.
+
 Not checked
 -----------
 

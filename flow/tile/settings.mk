@@ -97,7 +97,11 @@ export TILE_ANTENNA_ROUNDS := 3
 # Timing ECO
 # The sign-off extraction scales the platform's nominal capacitance by 1.12 at the slow corner and 0.88 at
 # the fast one, which the flow's extraction does not, so the ECO repairs with wider margins.
-export TILE_ECO_SETUP_MARGIN := 0.20
+# On the readout paths, whose port buffers drive a wire across the tile, sign-off read setup 0.25 ns worse
+# than the ECO's own timing (-0.158 ns against +0.087 ns), so the setup margin is 0.35 ns.
+export TILE_ECO_SETUP_MARGIN := 0.35
+# Slew and capacitance repair in the ECO keeps this share of the limits free (percent).
+export TILE_ECO_SLEW_MARGIN := 10
 # The hold margin also covers the new global and detailed route after the ECO, which moved a readout
 # input's hold slack from +0.061 ns to -0.044 ns at the fast corner.
 export TILE_ECO_HOLD_MARGIN := 0.12

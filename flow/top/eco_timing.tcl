@@ -54,8 +54,8 @@ proc eco_move_clock_leaves {} {
       continue
     }
     set count [llength $sinks]
-    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     $buffer setPlacementStatus PLACED
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     incr moved
   }
   puts "eco: $moved clock leaf buffers moved to their sinks"

@@ -124,9 +124,11 @@ export TOP_ECO_ANTENNA_ROUNDS := 3
 # The routed database that fill starts from: 12_route, or 12_2_route behind the timing ECO.
 TOP_ROUTED_STAGE := 12_2_route
 export TOP_ECO_SETUP_MARGIN := 0.20
-# The hold margin also covers the new global and detailed route after the ECO, which on the tile moved a
-# hold slack by 0.10 ns.
-export TOP_ECO_HOLD_MARGIN := 0.10
+# The top's ECO makes no hold repair for now: with a margin of 0.10 ns it added 2,026 delay cells for the
+# -0.288 ns (TNS -24.8) that it read, legalization moved cells 74,854 um, and the new global route ended
+# with 2,032 overflows around the SRAMs (GRT-0116). A margin this far below zero leaves repair_hold and
+# the delay-cell mending without an endpoint.
+export TOP_ECO_HOLD_MARGIN := -5.0
 # A hold miss that repair_hold leaves gets a delay cell where setup keeps this slack,
 # which covers the cell's delay at the slow corner (about 0.25 ns) and the setup margin.
 export TOP_ECO_SETUP_FLOOR := 0.50
