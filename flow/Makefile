@@ -11,7 +11,8 @@ include $(ROOT)/flow/tile/settings.mk
 -include $(ROOT)/flow/top/top.mk
 
 .PHONY: FORCE tile tile-synth tile-floorplan tile-pins tile-scan tile-pdn tile-place tile-congestion tile-cts \
-  tile-global-route tile-route tile-final tile-gds tile-views tile-early-views tile-check tile-early tile-signoff clean-tile
+  tile-global-route tile-route tile-final tile-gds tile-views tile-early-views tile-check tile-early tile-signoff clean-tile \
+  tile-picture
 
 # Stage helpers
 # A stamp holds the checksum of the scripts and settings that a step reads besides its input, and it is
@@ -261,6 +262,12 @@ $(eval $(call tile_input_paths,10_final,extract))
 
 $(TILE_BUILD)/reports/10_final.png: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/common/image.py
 	cd $(ROOT) && IMAGE_INPUT=$(TILE_BUILD)/10_final.def IMAGE_OUTPUT=$@ $(KLAYOUT) -zz -r flow/common/image.py
+
+# The routed picture committed in runs/ is the report's picture, shrunk to 500 pixels wide in 32 colours.
+tile-picture: $(ROOT)/runs/$(TILE)_routed.png
+
+$(ROOT)/runs/$(TILE)_routed.png: $(TILE_BUILD)/reports/10_final.png
+	convert $< -resize 500x -colors 32 PNG8:$@
 
 # GDS
 tile-gds: $(TILE_BUILD)/$(TILE).gds

@@ -65,3 +65,33 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - not run
      - not recorded
      - ``stub_finder_route.rst``
+   * - tile run L: clean rebuild on the registered start decision, timing
+       ECO in four versions
+     - ``stub_tile``
+     - f490308 (RTL), 3f3e3ff (flow)
+     - GDS and full sign-off (``SIGNOFF OPEN``: slack)
+     - -0.008 (global route), +0.011 (final, flow extraction), -0.170
+       (sign-off)
+     - -0.35 (sign-off, 5 endpoints)
+     - +0.001 fast (global route), -0.002 fast (final), -0.041 fast
+       (sign-off, 3 endpoints)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 472,178 routed
+     - ``stub_tile_route.rst``
+   * - top run L: clean rebuild, own global-route stage, ECO without hold
+       repair
+     - ``stub_finder``
+     - f490308 (RTL), 3f3e3ff (flow)
+     - GDS and full sign-off (``SIGNOFF FAIL``)
+     - -0.184 (clock tree), -1.659 (global route), -3.978 (final, flow
+       extraction), -5.003 (sign-off)
+     - -1.2 (clock tree), -17.1 (global route), -120.4 (sign-off, 224
+       endpoints)
+     - +0.004 (clock tree), -0.358 fast and -0.581 slow (sign-off, no hold
+       repair after the clock tree)
+     - 0 (2,032 in the ECO version with hold repair, stopped)
+     - 0 (router); sign-off DRC in the sign-off record
+     - see sign-off record
+     - ``stub_finder_route.rst``
+

@@ -293,12 +293,69 @@ with the NAND driving 562 fF at a slew of 5.2 ns. The top's ECO
 (``flow/top/eco_timing.tcl``) therefore repairs slew and capacitance before
 the common ECO's setup repair, and it times the tiles with their final views.
 
+The top's ECO of run L
+----------------------
+
+The first ECO with hold repair (margin 0.10 ns) read -4.070 ns of setup and
+-0.288 ns of hold (TNS -24.8) on the routed top. It added 2,026 delay cells,
+legalization moved cells 74,854 um, and its new global route stopped::
+
+   Total   1493736   554559   37.13%   11 / 6 / 2032
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The ECO that stands (``TOP_ECO_HOLD_MARGIN`` far below zero) repaired slew
+and capacitance (31 buffers in 52 nets), moved 101 clock leaf buffers to
+their sinks, resized 149 cells for setup, and routed without overflow. It
+timed the tiles with the views of the third tile ECO, because the fourth was
+routing at the time; sign-off reads the final views. Its detailed route
+reached no violation in six iterations, and three rounds of antenna repair
+left none.
+
+=======================================  ==================  ==================
+sign-off, slow corner unless named       before the ECO      after the ECO
+=======================================  ==================  ==================
+setup WNS / TNS (ns)                     -5.134 / -209.7     -5.003 / -120.4
+setup endpoints missing                  308                 224
+hold WNS (ns), slow / fast               -0.348 / -0.218     -0.581 / -0.358
+slew over the limit (pins)               54                  72
+capacitance over the limit (pins)        42                  37
+clock-pin slew at typical (pins, worst)  48, 188 ps          5, 639 ps
+antenna                                  1 net (ratio 248)   clean
+=======================================  ==================  ==================
+
+The ECO did not reach the cause. The worst nets have pins on both sides of
+an SRAM row, and the router takes them around the row's end, because the
+rows close Metal2 and Metal4 over the SRAM bodies. A repair that buffers
+such a net on the old route gets a new detour after the reroute: the NAND
+of the first sign-off was mended, and an AOI on the same readback path now
+drives 528 fF with a slew of 6.7 ns. The fix belongs in placement (keep the
+cells of a net on one side of a row, or give the readback registers a fence)
+or in the floorplan, not in the ECO.
+
+Sign-off of run L
+-----------------
+
+``signoff run signoff/stub_finder.toml --out build/signoff/stub_finder
+--record`` on the final database and GDS::
+
+   fail setup/func/slow_1p08V_125C: -5.0027 ns, ...u_feeder.stream_address[0]$_DFFE_PN0P_/Q to cfg_data[5]$_SDFF_PP0_/D; 224 of 12561 endpoints miss
+   fail hold/func/slow_1p08V_125C: -0.58093 ns, ...u_descriptors.entries[66]$_DFF_P_/Q to ...u_feeder.entry_valid[1]$_DFFE_PN0P_/SCD; 235 of 12560 endpoints miss
+   fail slew/func/slow_1p08V_125C: 72 pins over; worst _35176_/D 6.781 ns (at most 2.507)
+   fail slew/func/typ_1p20V_25C: 639.17 ps (at most 150), u_control.u_config.g_walk[14].inner_entry[8]$_DFF_PN0_/CLK; 5 of 5536 pins over
+
+It passed the benches on the routed netlist, equivalence, structure,
+crossings, the grid, macros, antennas, parasitics, exceptions, constraints
+and power. The remaining checks are listed in the closing section below.
+
+The project's flat timing (``make own-flat-timing``, both levels' routed
+netlists and SPEF) found every readout stage, both link directions and the
+top-to-tile feed and configuration paths met at the slow corner; at the fast
+corner the stub outputs of tiles 0 and 1 into the top miss hold by 0.031 and
+0.026 ns. Its summary is in ``flat_timing.txt``.
+
 Not done
 --------
 
-Detailed routing, fill, the final database, the GDS, the top's abstract and
-netlist, the routed picture and the full sign-off run were not reached. The
-GDS also needs the tile's own GDS, which did not exist yet, and the levels
-check needs the tile's full sign-off run. No timing, skew, antenna, power,
-drop, DRC or LVS figure of the routed top exists. ``flow/top/views.tcl`` and
-the stream-out and picture rules of ``flow/top/top.mk`` have not been run.
+The top's hold is not repaired after the tree. Placement does not keep the
+cells of a net on one side of an SRAM row. The clock leaf moves of the ECO
+were not balanced against the tiles' insertion delay again.

@@ -239,7 +239,7 @@ route read -0.008 ns of setup at the slow corner and +0.001 ns of hold at
 the fast one. The detailed route reached no violation in 16 minutes on
 eight threads, and antennas were clean.
 
-The ECO went through four versions in this run, each judged on the final
+The ECO went through five versions in this run, each judged on the final
 database's extracted timing (``reports/10_final_*``) or on sign-off:
 
 1. As committed before, with incremental global routing around the repairs:
@@ -260,7 +260,7 @@ database's extracted timing (``reports/10_final_*``) or on sign-off:
    ``get_property`` on the path ends of ``find_timing_paths`` crashed
    (``sta::Properties::getProperty``, an assertion on the edge table) after
    repair_hold had inserted 80 cells.
-4. The third version's final read setup -0.001 ns and hold +0.012 ns with
+4. The fourth version's final read setup -0.001 ns and hold +0.012 ns with
    the flow's extraction; its sign-off read::
 
       fail slew/func/slow_1p08V_125C: 5 pins over; worst u_bounds.g_copy[3].column_high_q[1]$_DFF_P_/D 2.535 ns (at most 2.507)
@@ -269,10 +269,36 @@ database's extracted timing (``reports/10_final_*``) or on sign-off:
 
    and passed DRC, LVS, antennas, the grid, IR drop, power and the
    benches. On the readout paths sign-off read setup 0.25 ns worse than the
-   ECO's own timing, by its capacitance scaling on the long wire. The
-   fourth version (``flow/tile/eco_timing.tcl``) repairs slew and
+   ECO's own timing, by its capacitance scaling and the new route. The
+   fifth version (``flow/tile/eco_timing.tcl``) repairs slew and
    capacitance with 10% of the limits kept free before the setup repair,
    and repairs setup with a margin of 0.35 ns.
+
+The fifth version's final read +0.011 ns of setup and -0.002 ns of hold
+with the flow's extraction. Its full sign-off
+(``signoff run signoff/stub_tile.toml --out build/signoff/stub_tile
+--record``) ended ``SIGNOFF OPEN`` with 27 checks passed, DRC and LVS among
+them, and slack open::
+
+   fail setup/func/slow_1p08V_125C: -0.16992 ns, select_first_time[4]$_DFF_P_/Q to u_fifo.g_bank[1].g_row[1].u_gate.u_cell/GATE; 5 of 7853 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.040522 ns, readout_in[12] to readout_out[12]$_DFF_PN0_/D; 3 of 7853 endpoints miss
+
+=========================  ========  ========  ========  ========  ========
+ECO version                1         2         3         4         5
+=========================  ========  ========  ========  ========  ========
+final setup, flow (ns)     stopped   +0.196    +0.029    -0.001    +0.011
+final hold, flow (ns)      stopped   -0.034    -0.044    +0.012    -0.002
+sign-off setup (ns)        not run   not run   not run   -0.158    -0.170
+sign-off hold (ns)         not run   not run   not run   -0.028    -0.041
+sign-off slew over limit   not run   not run   not run   5 pins    none
+=========================  ========  ========  ========  ========  ========
+
+The ECO's own timing put the FIFO clock gate enables at +0.302 ns after its
+setup repair, and the final read +0.011 ns: the full global and detailed
+route after the ECO, clock nets included, takes back up to 0.3 ns, and
+sign-off's capacitance scaling 0.18 ns more. Closing the tile needs the
+flow to time with the sign-off scaling, and an ECO that routes only the
+nets it touched.
 
 Not checked
 -----------

@@ -10,39 +10,42 @@ one pipeline stage in each. The block runs on one clock at 137 MHz (7.30 ns)
 in IHP SG13G2, as a top level (`stub_finder`) with four copies of one
 hardened tile (`stub_tile`) and ten SRAM macros.
 
-![placed top](runs/stub_finder_placed.png)
+![routed top](runs/stub_finder_routed.png)
 
-The picture shows the placed top: the ten SRAMs in two rows of five columns
-with 160 um gaps, the top's logic channel below each row, and the four tiles
-along the south edge with 20.16 um channels between them.
+The picture shows the routed top of run L: the ten SRAMs in two rows of five
+columns, the top's logic in the bands between them and above the tiles, and
+the four tiles along the south edge with 20.16 um channels between them. It
+is drawn by `flow/common/image.py` from the final DEF.
 
 ## Status
 
-The design is **not signed off**. Both levels are at full size on the
-designed floorplan. The tile is globally routed with its clock tree and is in
-detailed routing. The top is placed and has a clock tree, and its global
-route reached no overflow but did not finish its repair. No full run of
-`signoff` has been made at either level yet, so slack on extracted
-parasitics, power, IR drop, DRC and LVS are not measured.
+The design is **not signed off**. Both levels are routed to GDS at full size
+and have a full run of `signoff` on record (run L). The tile passes every
+check but slack (`SIGNOFF OPEN`). The top fails on setup, hold, slew and
+capacitance, and on the clock-pin slew at the typical corner. Its detailed
+routing is clean and it passes LVS against its netlist inside the tiles'
+abstracts, antennas, IR drop and the netlist benches.
 
-RTL freeze is declared at commit `a7414f4`. Later RTL changes need a reason
+RTL freeze is declared at commit `f490308`. Later RTL changes need a reason
 from a report, a review or a failing test.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.22 ns uncertainty | worst setup slack >= 0 | tile -0.009 ns (TNS -0.011 ns) at global route with its clock tree; top -0.072 ns placed, -1.41 ns after its clock tree (estimate on trial tile views) | tile routing, run G; top routing, first pass | a7414f4 (tile), e2c750c (top) |
-| hold, fast corner | >= 0 | tile +0.018 ns at global route; top -0.012 ns after its clock tree (estimate) | same | same |
-| peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | a7414f4 |
-| tile latency | <= 7 cycles | 7 | tile bench, basic | a7414f4 |
-| skew, tile-to-tile included | <= 0.6 ns | 0.682 ns slow, 0.512 ns fast (clock-tree data, estimated parasitics) | own skew check | e537757 |
-| tile cells | <= 30,000 | 22,138 synthesized | sign-off size check | a7414f4 |
-| top's own cells | <= 26,000 | 25,918 synthesized with macros and ABC buffers; sign-off size check passes | top routing, first pass | e2c750c |
-| tile utilization | 50% | 53.0% placed | CI floorplan check | a7414f4 |
-| channels between tiles | <= 25 um | 20.16 um | top placement | ddae21b |
-| outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top routing, first pass | ddae21b |
-| static IR drop | 1% tile, 2% top | not measured (a vectorless tile estimate gave 0.46%) | | |
-| pin alignment on the placed top | every tile-to-tile net straight on one track | 642 of 642 aligned | top placement, first pass | 4cef432 |
-| scan | 2 chains per tile, 12 at the top | every chain shifts its pattern through (2 x 1930 in the tile; 12 at the top) | own scan shift check | e537757 |
+| tile setup, slow corner, 5% OCV, 0.22 ns uncertainty | worst slack >= 0 | -0.170 ns on 5 of 7,853 endpoints (FIFO row clock gate enables) | tile run L, sign-off | 3f3e3ff |
+| tile hold, every corner | >= 0 | -0.041 ns at the fast corner on 3 readout inputs | tile run L, sign-off | 3f3e3ff |
+| top setup, slow corner | worst slack >= 0 | -5.003 ns on 224 endpoints (TNS -120.4 ns) | top run L, sign-off | 3f3e3ff |
+| top hold, every corner | >= 0 | -0.581 ns slow, -0.358 ns fast, on 235 to 409 endpoints, no hold repair after the tree | top run L, sign-off | 3f3e3ff |
+| flat timing, tile-to-tile and top-to-tile paths | >= 0 | every readout stage and both link directions met at the slow corner (worst readout_in to tile 0, +0.125 ns setup); see `runs/flat_timing.txt` | own flat timing on run L | this commit |
+| peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | f490308 |
+| tile latency | <= 7 cycles | 7 | tile sign-off, bench | f490308 |
+| tile cells | <= 30,000 | 22,138 synthesized | tile sign-off, size | f490308 |
+| top's own cells | <= 26,000 | 26,197 synthesized with macros and ABC buffers; the sign-off size check passes | top sign-off, size | f490308 |
+| tile utilization | 50% | 53.1% placed, 60.8% routed with tree, repair and hold cells | own floorplan check, run L | this commit |
+| channels between tiles | <= 25 um | 20.16 um | own floorplan check, run L | this commit |
+| outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top run L | 3f3e3ff |
+| static IR drop | 1% tile, 2% top | both pass the sign-off limits | tile and top sign-off, run L | 3f3e3ff |
+| power | | tile 19.4 mW, top 71.2 mW without the tiles (sign-off, vectorless activity) | run L | 3f3e3ff |
+| DRC and LVS | clean | tile clean in both; top LVS clean but for the tiles' own sign-off link, top DRC in `runs/stub_finder_route.rst` | run L | 3f3e3ff |
 
 The peak throughput target is 4 x 137 MHz, but at the specified period of
 7.30 ns one hit per tile per cycle is 547.95 Mhits/s, which the design
@@ -57,24 +60,31 @@ Closed:
   design review table with the findings of the protocol models;
 - the Murphi models of the crossing protocol and the tile pipeline
   (`make model`), which pass;
-- the RTL of both levels, frozen;
+- the RTL of both levels, frozen at `f490308`;
 - both self-checking benches against the reference model's cases, with the
-  mutant bars (top 30 of 30 and 18 of 20 at commit 23e2231, tile 29 of 30
-  and 19 of 20 at commit a7414f4) and
-  90% line and branch coverage at both levels;
-- placement of both levels on the designed floorplan within 5% of the
-  period, the tile's global route with its clock tree, and the top's global
-  route without overflow;
-- the project's own checks: flat timing, skew, scan shift, four-state
-  simulation and floorplan (`make own-checks`), each seen to fail on a bad
-  input.
+  mutant bars and 90% line and branch coverage at both levels, in CI;
+- the tile's layout: placement, tree, routing without violations, DRC, LVS,
+  antennas, IR drop, electrical and clock checks at sign-off;
+- the top's detailed routing without violations and its antennas.
 
 Open:
 
-- detailed routing, GDS, views and a full sign-off run at both levels;
-- the top's setup after its clock tree (paths into the writers' descriptor
-  clock gates) and its hold repair;
-- skew at the slow corner and flat timing on routed data;
+- tile slack: five FIFO row clock gate enables miss setup by up to 0.170 ns
+  and three readout inputs miss hold by up to 0.041 ns at sign-off. Sign-off
+  scales the extracted capacitance by 1.12 and 0.88, which the flow's own
+  extraction does not, and the ECO's full reroute moves these paths by up to
+  0.3 ns;
+- top setup and electrical checks: nets with pins on both sides of an SRAM
+  row are routed around the row's end, up to 2.8 mm, so a few weak drivers
+  see 500 fF and slews of 5 to 7 ns (worst -5.0 ns on the configuration
+  readback). A hold repair at the top added 2,000 delay cells whose
+  legalization overflowed the global route, so the top's hold is not repaired;
+- the clock-pin slew at the typical corner on the top's sorter queue (up to
+  188 ps against 150 ps) and the reset removal check in the shift mode at the
+  typical and fast corners (-0.025 ns);
+- the four-state simulation of the top, which Icarus Verilog 13 cannot
+  compile since the lane start decision moved into the receivers (a loop
+  variable in a part select at `rtl/top/crossing_writer.sv`, line 175);
 - the throughput goal, which the locked limit misstates.
 
 `signoff/pending` lists each miss with its figure. `runs/runs.rst` has the
