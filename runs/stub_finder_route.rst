@@ -353,6 +353,19 @@ top-to-tile feed and configuration paths met at the slow corner; at the fast
 corner the stub outputs of tiles 0 and 1 into the top miss hold by 0.031 and
 0.026 ns. Its summary is in ``flat_timing.txt``.
 
+Stream-out
+----------
+
+The top's first stream-out stopped on empty cells of the SRAM layouts, and
+KLayout still left with status 0, because it catches a script's
+``sys.exit``; no GDS was written and the make rule passed. The stream now
+checks only the cells that the DEF placed, leaves through ``os._exit(1)``,
+and the rules remove the old GDS first and test the new one. Run without the
+single-port SRAM's GDS, it stopped as it should::
+
+   stream: FAIL cells without layout: RM_IHPSG13_1P_256x48_c2_bm_bist
+   stream exit 1
+
 Not done
 --------
 

@@ -36,6 +36,8 @@ from a report, a review or a failing test.
 | top setup, slow corner | worst slack >= 0 | -5.003 ns on 224 endpoints (TNS -120.4 ns) | top run L, sign-off | 3f3e3ff |
 | top hold, every corner | >= 0 | -0.581 ns slow, -0.358 ns fast, on 235 to 409 endpoints, no hold repair after the tree | top run L, sign-off | 3f3e3ff |
 | flat timing, tile-to-tile and top-to-tile paths | >= 0 | every readout stage and both link directions met at the slow corner (worst readout_in to tile 0, +0.125 ns setup); see `runs/flat_timing.txt` | own flat timing on run L | this commit |
+| skew, tile-to-tile included | <= 0.6 ns | 1.203 ns slow, 0.591 ns fast over all 20,994 clock pins; top-to-tile configuration, reset and feed paths up to 1.13 ns at the slow corner | own clock skew on run L | this commit |
+| scan | 2 chains per tile, 12 at the top | every chain of both routed netlists shifts its pattern through | own scan shift on run L | this commit |
 | peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | f490308 |
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | f490308 |
 | tile cells | <= 30,000 | 22,138 synthesized | tile sign-off, size | f490308 |
@@ -79,9 +81,13 @@ Open:
   see 500 fF and slews of 5 to 7 ns (worst -5.0 ns on the configuration
   readback). A hold repair at the top added 2,000 delay cells whose
   legalization overflowed the global route, so the top's hold is not repaired;
-- the clock-pin slew at the typical corner on the top's sorter queue (up to
-  188 ps against 150 ps) and the reset removal check in the shift mode at the
-  typical and fast corners (-0.025 ns);
+- the clock-pin slew at the typical corner on five walk-table registers of
+  the top (up to 639 ps against 150 ps) and the reset removal check in the
+  shift mode at the typical and fast corners (-0.025 ns);
+- clock skew at the slow corner (1.203 ns against 0.6 ns), where the top's
+  configuration, reset and feed registers are clocked up to 1.13 ns after the
+  tile registers that they reach, and the hold of the stub outputs of tiles 0
+  and 1 into the top at the fast corner (-0.031 ns in flat timing);
 - the four-state simulation of the top, which Icarus Verilog 13 cannot
   compile since the lane start decision moved into the receivers (a loop
   variable in a part select at `rtl/top/crossing_writer.sv`, line 175);
