@@ -227,8 +227,8 @@ $(TILE_BUILD)/9_route.odb: $(TILE_BUILD)/8_global_route.odb $(TILE_BUILD)/9_rout
 # readout bus behind a port buffer that drives the bus across the tile. The ECO resizes and adds delay
 # cells on the routed database and routes only their nets again.
 $(TILE_BUILD)/9_1_eco.md5: FORCE
-	$(call stamp,flow/common/open.tcl flow/tile/eco_timing.tcl flow/common/eco_timing.tcl flow/common/extract.tcl,\
-	  $(call values,TILE_ECO_SETUP_MARGIN TILE_ECO_HOLD_MARGIN TILE_HOLD_FINE_RANGE TILE_HOLD_COARSE_CELLS \
+	$(call stamp,flow/common/open.tcl flow/tile/eco_timing.tcl flow/common/eco_timing.tcl flow/common/extract.tcl \
+	  flow/common/scale_spef.py,$(call values,RCX_CAP_SCALE TILE_ECO_SETUP_MARGIN TILE_ECO_HOLD_MARGIN TILE_HOLD_FINE_RANGE TILE_HOLD_COARSE_CELLS \
 	    TILE_ECO_SETUP_FLOOR TILE_ECO_HOLD_CELL TILE_ECO_SLEW_MARGIN))
 
 $(TILE_BUILD)/9_1_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TILE_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
@@ -296,7 +296,8 @@ $(TILE_BUILD)/$(TILE).v: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/common/handoff.
 $(TILE_BUILD)/view.sdc: $(ROOT)/$(TILE_FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(ROOT)/flow/tile/views.tcl $(ROOT)/flow/common/extract.tcl $(TILE_BUILD)/view.sdc
+$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(ROOT)/flow/tile/views.tcl $(ROOT)/flow/common/extract.tcl \
+  $(ROOT)/flow/common/scale_spef.py $(TILE_BUILD)/view.sdc
 	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) FLOW_SDC=$(TILE_BUILD)/view.sdc CLOCK_TREE_BUILT=1 CORNERS=$* VIEW_LIB=$@ \
 	  VIEW_PARASITICS=extract $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/tile/views.tcl 2>&1 \
 	  | tee $(TILE_BUILD)/logs/views_$*.log

@@ -300,6 +300,39 @@ sign-off's capacitance scaling 0.18 ns more. Closing the tile needs the
 flow to time with the sign-off scaling, and an ECO that routes only the
 nets it touched.
 
+Run M: timing with the sign-off capacitance scaling
+---------------------------------------------------
+
+A probe read run L's final database with the extracted SPEF scaled by 1.12
+at the slow corner and 0.88 at the fast one, as sign-off scales it, and got
+sign-off's figures exactly (setup -0.170 ns, hold -0.040 ns). The flow's
+extraction (``flow/common/extract.tcl``, ``flow/common/scale_spef.py``) now
+reads such a scaled copy at each loaded corner, in the ECO, the reports and
+the timing views.
+
+Run M repeated the fifth ECO from run L's routed database with that
+extraction, in a separate build folder. The ECO read -0.084 ns of setup and
+-0.051 ns of hold (TNS -0.161) before its repairs, where the nominal wires
+had read +0.087 and -0.017 ns. It resized 39 cells and put in 53 delay cells
+in three rounds; 121 hold misses were left where setup had less than 0.5 ns
+to spare.
+
+==========================  ===============  ===============
+final, scaled extraction    run L (nominal)  run M
+==========================  ===============  ===============
+setup, slow (ns)            -0.170 *         +0.019
+hold, fast (ns)             -0.041 *         -0.061
+hold TNS, fast (ns)         -0.112 *         -0.282
+==========================  ===============  ===============
+
+\* sign-off's figures, which the probe reproduced.
+
+Setup now closes, and hold does not: the new global and detailed route after
+the ECO moves the readout inputs' hold again, and the setup floor of the
+delay-cell mending leaves the readout inputs whose port buffers drive the
+long wire. Run M was not signed off, and run L stays the tile's layout on
+record.
+
 Not checked
 -----------
 

@@ -16,6 +16,8 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 export KLAYOUT_LAYERS := $(PLATFORM_DIR)/sg13g2.lyp
 export RC_SETUP := $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+# Capacitance scale of the extracted wires at each corner, as sign-off applies it
+export RCX_CAP_SCALE := slow 1.12 typ 1.00 fast 0.88
 
 # Corners
 # Every stage loads the slow and the fast corner, so that repair sees setup and hold together.

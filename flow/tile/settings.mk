@@ -95,10 +95,8 @@ export TILE_ROUTE_THREADS := 8
 export TILE_ANTENNA_ROUNDS := 3
 
 # Timing ECO
-# The sign-off extraction scales the platform's nominal capacitance by 1.12 at the slow corner and 0.88 at
-# the fast one, which the flow's extraction does not, so the ECO repairs with wider margins.
-# On the readout paths, whose port buffers drive a wire across the tile, sign-off read setup 0.25 ns worse
-# than the ECO's own timing (-0.158 ns against +0.087 ns), so the setup margin is 0.35 ns.
+# The ECO's margins cover the new global and detailed route that follows it, which moved the clock gate
+# enables' setup by up to 0.3 ns and a readout input's hold by 0.10 ns.
 export TILE_ECO_SETUP_MARGIN := 0.35
 # Slew and capacitance repair in the ECO keeps this share of the limits free (percent).
 export TILE_ECO_SLEW_MARGIN := 10

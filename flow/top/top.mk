@@ -243,8 +243,8 @@ $(TOP_BUILD)/12_route.odb: $(TOP_BUILD)/11_2_reroute.odb $(TOP_BUILD)/12_route.m
 # The stage times the detailed route on extracted wires, resizes for setup and adds delay cells for hold
 # among locked cells, and routes globally again; the next stage details that route.
 $(TOP_BUILD)/12_1_eco.md5: FORCE
-	$(call stamp,flow/common/open.tcl flow/top/eco_timing.tcl flow/common/eco_timing.tcl flow/common/extract.tcl flow/top/routing_setup.tcl,\
-	  $(call values,TOP_FREE_PORTS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS \
+	$(call stamp,flow/common/open.tcl flow/top/eco_timing.tcl flow/common/eco_timing.tcl flow/common/extract.tcl \
+	  flow/common/scale_spef.py flow/top/routing_setup.tcl,$(call values,RCX_CAP_SCALE TOP_FREE_PORTS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS \
 	    TOP_ECO_SETUP_FLOOR TOP_ECO_HOLD_CELL TOP_ECO_CLOCK_LEAF_REACH))
 
 $(TOP_BUILD)/12_1_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
