@@ -94,4 +94,16 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router); sign-off DRC in the sign-off record
      - see sign-off record
      - ``stub_finder_route.rst``
+   * - tile run M: run L's ECO repeated with the sign-off capacitance
+       scaling in the flow's extraction
+     - ``stub_tile``
+     - f490308 (RTL), 99b015a (flow)
+     - final database, not signed off
+     - +0.019 (final, scaled extraction)
+     - 0.000
+     - -0.061 fast (final, scaled extraction)
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``stub_tile_route.rst``
 

@@ -74,8 +74,10 @@ Open:
 - tile slack: five FIFO row clock gate enables miss setup by up to 0.170 ns
   and three readout inputs miss hold by up to 0.041 ns at sign-off. Sign-off
   scales the extracted capacitance by 1.12 and 0.88, which the flow's own
-  extraction does not, and the ECO's full reroute moves these paths by up to
-  0.3 ns;
+  extraction did not in run L, and the ECO's full reroute moves these paths
+  by up to 0.3 ns. The flow now times with the same scaling (commit
+  99b015a); an ECO repeated with it closed setup (+0.019 ns) and left hold at
+  -0.061 ns (tile run M, not signed off);
 - top setup and electrical checks: nets with pins on both sides of an SRAM
   row are routed around the row's end, up to 2.8 mm, so a few weak drivers
   see 500 fF and slews of 5 to 7 ns (worst -5.0 ns on the configuration
