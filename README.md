@@ -20,11 +20,12 @@ is drawn by `flow/common/image.py` from the final DEF.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS at full size
-and have a full run of `signoff` on record (run L). The tile passes every
-check but slack (`SIGNOFF OPEN`). The top fails on setup, hold, slew and
-capacitance, and on the clock-pin slew at the typical corner. Its detailed
-routing is clean and it passes LVS against its netlist inside the tiles'
-abstracts, antennas, IR drop and the netlist benches.
+and have a full run of `signoff` on record (run L, figures in
+`runs/signoff.csv`). The tile passes every check but slack (`SIGNOFF OPEN`).
+The top (`SIGNOFF FAIL`) fails on setup, hold, slew and capacitance, on the
+clock-pin slew at the typical corner, and on one well-spacing rule of DRC.
+Its detailed routing is clean, and it passes LVS, antennas, IR drop, power,
+equivalence and the benches on its routed netlist.
 
 RTL freeze is declared at commit `f490308`. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -46,8 +47,8 @@ from a report, a review or a failing test.
 | channels between tiles | <= 25 um | 20.16 um | own floorplan check, run L | 80136dc |
 | outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top run L | 3f3e3ff |
 | static IR drop | 1% tile, 2% top | tile 0.10%, top 0.06%, with each supply held ideal over its pin shapes | tile and top sign-off, run L | 3f3e3ff |
-| power | | tile 19.4 mW, top 71.2 mW without the tiles (sign-off, vectorless activity) | run L | 3f3e3ff |
-| DRC and LVS | clean | tile clean in both; top LVS clean with the tiles as black boxes linked to the tile's own run; top DRC in `runs/stub_finder_route.rst` | run L | 3f3e3ff |
+| power | | tile 19.4 mW, top 148.9 mW with each tile at its own 19.4 mW (activity from a bench run without cell delays, glitches left out) | tile and top sign-off, run L | 3f3e3ff |
+| DRC and LVS | clean | tile clean in both; top LVS clean with the tiles as black boxes linked to the tile's own run; top DRC fails on NW.b1 (211 markers along the top edge of the lower single-port SRAM) | tile and top sign-off, run L | 3f3e3ff |
 
 The peak throughput target is 4 x 137 MHz, but at the specified period of
 7.30 ns one hit per tile per cycle is 547.95 Mhits/s, which the design
@@ -90,6 +91,9 @@ Open:
   configuration, reset and feed registers are clocked up to 1.13 ns after the
   tile registers that they reach, and the hold of the stub outputs of tiles 0
   and 1 into the top at the fast corner (-0.031 ns in flat timing);
+- DRC at the top: NW.b1 (1.8 um of p-well between n-wells) breaks 211 times
+  along the top edge of the lower single-port SRAM, where the standard-cell
+  row above comes too close to the SRAM's n-wells;
 - the four-state simulation of the top, which Icarus Verilog 13 cannot
   compile since the lane start decision moved into the receivers (a loop
   variable in a part select at `rtl/top/crossing_writer.sv`, line 175);
