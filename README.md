@@ -92,8 +92,9 @@ Open:
   tile registers that they reach, and the hold of the stub outputs of tiles 0
   and 1 into the top at the fast corner (-0.031 ns in flat timing);
 - DRC at the top: NW.b1 (1.8 um of p-well between n-wells) breaks 211 times
-  along the top edge of the lower single-port SRAM, where the standard-cell
-  row above comes too close to the SRAM's n-wells;
+  at the lower single-port SRAM, in stripes from y 1,055 to 1,128 um that end
+  at its top edge, where the standard-cell rows begin; which wells meet there
+  was not examined;
 - the four-state simulation of the top, which Icarus Verilog 13 cannot
   compile since the lane start decision moved into the receivers (a loop
   variable in a part select at `rtl/top/crossing_writer.sv`, line 175);
