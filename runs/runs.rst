@@ -91,8 +91,9 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - +0.004 (clock tree), -0.358 fast and -0.581 slow (sign-off, no hold
        repair after the clock tree)
      - 0 (2,032 in the ECO version with hold repair, stopped)
-     - 0 (router); sign-off DRC in the sign-off record
-     - see sign-off record
+     - 0 (router); sign-off DRC: 211 NW.b1 markers at the lower
+       single-port SRAM
+     - 683,100 routed
      - ``stub_finder_route.rst``
    * - tile run M: run L's ECO repeated with the sign-off capacitance
        scaling in the flow's extraction
