@@ -100,6 +100,20 @@ Open:
   variable in a part select at `rtl/top/crossing_writer.sv`, line 175);
 - the throughput goal, which the locked limit misstates.
 
+Known weaknesses that no check has failed yet:
+
+- the registered lane start decision (commit f490308) was compared with the
+  RTL before it by a bounded equivalence run of 9 cycles only, and its
+  `start_number` register has no reset;
+- the writers' slot state is still among the top's setup misses in run L
+  (`unreleased_slots`, `reading`, the descriptor clock gates);
+- the global-route and clock-tree stages read the constraints before their
+  wires, so their repairs refer the port budgets to another register than
+  sign-off does;
+- the timing ECO routes the whole design again, which moves slack by up to
+  0.3 ns, because an incremental route of the touched nets once wrote a
+  diagonal segment that the detailed router refused (cause not found).
+
 `signoff/pending` lists each miss with its figure. `runs/runs.rst` has the
 table of runs and links to their records.
 
