@@ -324,8 +324,8 @@ antenna                                  1 net (ratio 248)   clean
 =======================================  ==================  ==================
 
 The ECO did not reach the cause. The worst nets have pins on both sides of
-an SRAM row, and the router takes them around the row's end, because the
-rows close Metal2 and Metal4 over the SRAM bodies. A repair that buffers
+an SRAM row, and they must cross it through the column gaps or around the
+row's ends, because the rows close Metal2 and Metal4 over the SRAM bodies. A repair that buffers
 such a net on the old route gets a new detour after the reroute: the NAND
 of the first sign-off was mended, and an AOI on the same readback path now
 drives 528 fF with a slew of 6.7 ns. The fix belongs in placement (keep the

@@ -68,7 +68,7 @@ Closed:
   mutant bars and 90% line and branch coverage at both levels, in CI;
 - the tile's layout: placement, tree, routing without violations, DRC, LVS,
   antennas, IR drop, electrical and clock checks at sign-off;
-- the top's detailed routing without violations and its antennas.
+- the top's detailed routing without violations, its antennas and its LVS.
 
 Open:
 
@@ -80,9 +80,9 @@ Open:
   99b015a); an ECO repeated with it closed setup (+0.019 ns) and left hold at
   -0.061 ns (tile run M, not signed off);
 - top setup and electrical checks: nets with pins on both sides of an SRAM
-  row are routed around the row's end, up to 2.8 mm, so a few weak drivers
-  see 500 fF and slews of 5 to 7 ns (worst -5.0 ns on the configuration
-  readback). A hold repair at the top added 2,000 delay cells whose
+  row must cross the row through its column gaps or around its ends, so a few
+  weak drivers see up to 560 fF and slews of 5 to 7 ns (worst -5.0 ns on the
+  configuration readback). A hold repair at the top added 2,000 delay cells whose
   legalization overflowed the global route, so the top's hold is not repaired;
 - the clock-pin slew at the typical corner on five walk-table registers of
   the top (up to 639 ps against 150 ps) and the reset removal check in the
