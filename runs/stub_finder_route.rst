@@ -344,8 +344,17 @@ Sign-off of run L
    fail slew/func/typ_1p20V_25C: 639.17 ps (at most 150), u_control.u_config.g_walk[14].inner_entry[8]$_DFF_PN0_/CLK; 5 of 5536 pins over
 
 It passed the benches on the routed netlist, equivalence, structure,
-crossings, the grid, macros, antennas, parasitics, exceptions, constraints
-and power. The remaining checks are listed in the closing section below.
+crossings, the grid, macros, antennas, parasitics, exceptions, constraints,
+power (148.9 mW with each tile at its own 19.4 mW), routing, IR drop
+(0.06%), mutants, the RTL comparison and LVS, and failed DRC on one rule::
+
+   fail rule/NW.b1: 211 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (4052.28, 1128.93) in stub_finder, ...
+
+The markers are stripes from y 1,055 to 1,128 um at the lower single-port
+SRAM (``u_stub_ram0``), ending at its top edge where the standard-cell rows
+begin. Which wells meet there was not examined. The verdict was
+``SIGNOFF FAIL`` (24 passed; failed: drc, clocks, electrical; open: slack,
+levels, goals).
 
 The project's flat timing (``make own-flat-timing``, both levels' routed
 netlists and SPEF) found every readout stage, both link directions and the
