@@ -172,7 +172,10 @@ module crossing_writer
       logic [3:0] window_step;
       logic [7:0] step_lead;
       logic       step_match;
-      window_step = lane_data[3:0] - candidate[c][3:0];
+      logic [7:0] candidate_number;
+      // A whole element first: Icarus Verilog 13 rejects a part select of an element indexed by the loop
+      candidate_number = candidate[c];
+      window_step = lane_data[3:0] - candidate_number[3:0];
       step_lead = following_crossing - candidate[c];
       step_match = started && lane_data[3:0] == following_crossing[3:0] && 8'(step_lead + 8'd8) < 8'd128;
       closed_option[c] = step_match ? following_crossing : candidate[c] + {{4{window_step[3]}}, window_step};
