@@ -35,6 +35,10 @@ foreach pattern $::env(INPUT_PORTS) {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        # An antenna diode is no load: the routed tile has them on the long readout wires
+        if {$master eq "sg13g2_antennanp"} {
+          continue
+        }
         if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
           lappend chain [regsub {^sg13g2_} $master {}]
           if {[string match sg13g2_dlygate* $master]} {
