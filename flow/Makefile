@@ -229,12 +229,12 @@ $(TILE_BUILD)/9_route.odb: $(TILE_BUILD)/8_global_route.odb $(TILE_BUILD)/9_rout
 $(TILE_BUILD)/9_1_eco.md5: FORCE
 	$(call stamp,flow/common/open.tcl flow/tile/eco_timing.tcl flow/common/eco_timing.tcl flow/common/extract.tcl \
 	  flow/common/scale_spef.py,$(call values,RCX_CAP_SCALE TILE_ECO_SETUP_MARGIN TILE_ECO_HOLD_MARGIN TILE_HOLD_FINE_RANGE TILE_HOLD_COARSE_CELLS \
-	    TILE_ECO_SETUP_FLOOR TILE_ECO_HOLD_CELL TILE_ECO_SLEW_MARGIN))
+	    TILE_ECO_SETUP_FLOOR TILE_ECO_HOLD_CELL TILE_ECO_SLEW_MARGIN TILE_ECO_PORT_SLEW TILE_ECO_PORT_BUFFER))
 
 $(TILE_BUILD)/9_1_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TILE_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
   SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) HOLD_FINE_RANGE=$(TILE_HOLD_FINE_RANGE) \
   ECO_SETUP_FLOOR=$(TILE_ECO_SETUP_FLOOR) ECO_HOLD_CELL=$(TILE_ECO_HOLD_CELL) ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) \
-  HOLD_COARSE_CELLS="$(TILE_HOLD_COARSE_CELLS)"
+  HOLD_COARSE_CELLS="$(TILE_HOLD_COARSE_CELLS)" ECO_PORT_SLEW=$(TILE_ECO_PORT_SLEW) ECO_PORT_BUFFER=$(TILE_ECO_PORT_BUFFER)
 $(TILE_BUILD)/9_1_eco.odb: $(TILE_BUILD)/9_route.odb $(TILE_BUILD)/9_1_eco.md5
 	$(call run_openroad,flow/tile/eco_timing.tcl)
 
@@ -245,6 +245,29 @@ $(TILE_BUILD)/9_2_route.odb: private THREADS = $(TILE_ROUTE_THREADS)
 $(TILE_BUILD)/9_2_route.odb: $(TILE_BUILD)/9_1_eco.odb $(TILE_BUILD)/9_route.md5
 	$(call run_openroad,flow/common/detail_route.tcl)
 
+# Second timing ECO on the routed tile
+# The first ECO's full route moves slack on long nets by up to 0.3 ns, so a second round repairs what that
+# route left, with its own hold margin. A round that routes only the touched nets was tried and dropped:
+# the detailed router refused the port nets' wires as read back (DRT-1010), and with those taken off it
+# read 342,000 violations in the kept wiring after one iteration.
+$(TILE_BUILD)/9_3_eco.md5: FORCE
+	$(call stamp,flow/common/open.tcl flow/tile/eco_timing.tcl flow/common/eco_timing.tcl flow/common/extract.tcl \
+	  flow/common/scale_spef.py,$(call values,RCX_CAP_SCALE TILE_ECO_SETUP_MARGIN TILE_ECO2_HOLD_MARGIN TILE_HOLD_FINE_RANGE \
+	    TILE_HOLD_COARSE_CELLS TILE_ECO_SETUP_FLOOR TILE_ECO_HOLD_CELL TILE_ECO2_SLEW_MARGIN TILE_ECO_PORT_SLEW TILE_ECO_PORT_BUFFER))
+
+$(TILE_BUILD)/9_3_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TILE_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
+  SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TILE_ECO2_HOLD_MARGIN) HOLD_FINE_RANGE=$(TILE_HOLD_FINE_RANGE) \
+  ECO_SETUP_FLOOR=$(TILE_ECO_SETUP_FLOOR) ECO_HOLD_CELL=$(TILE_ECO_HOLD_CELL) ECO_SLEW_MARGIN=$(TILE_ECO2_SLEW_MARGIN) \
+  HOLD_COARSE_CELLS="$(TILE_HOLD_COARSE_CELLS)" ECO_PORT_SLEW=$(TILE_ECO_PORT_SLEW) ECO_PORT_BUFFER=$(TILE_ECO_PORT_BUFFER)
+$(TILE_BUILD)/9_3_eco.odb: $(TILE_BUILD)/9_2_route.odb $(TILE_BUILD)/9_3_eco.md5
+	$(call run_openroad,flow/tile/eco_timing.tcl)
+
+$(TILE_BUILD)/9_4_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) \
+  ANTENNA_ROUNDS=$(TILE_ANTENNA_ROUNDS)
+$(TILE_BUILD)/9_4_route.odb: private THREADS = $(TILE_ROUTE_THREADS)
+$(TILE_BUILD)/9_4_route.odb: $(TILE_BUILD)/9_3_eco.odb $(TILE_BUILD)/9_route.md5
+	$(call run_openroad,flow/common/detail_route.tcl)
+
 # Fill and final database
 tile-final: $(TILE_BUILD)/10_final.odb $(call TILE_CORNER_REPORTS,10_final) $(TILE_BUILD)/reports/10_final_input_paths.txt \
   $(TILE_BUILD)/reports/10_final.png
@@ -253,7 +276,7 @@ $(TILE_BUILD)/10_final.md5: FORCE
 	$(call stamp,flow/common/open.tcl flow/common/final.tcl,$(call values,FILL_CELLS))
 
 $(TILE_BUILD)/10_final.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1
-$(TILE_BUILD)/10_final.odb: $(TILE_BUILD)/9_2_route.odb $(TILE_BUILD)/10_final.md5
+$(TILE_BUILD)/10_final.odb: $(TILE_BUILD)/$(TILE_ROUTED_STAGE).odb $(TILE_BUILD)/10_final.md5
 	$(call run_openroad,flow/common/final.tcl)
 
 $(eval $(call tile_report,10_final,slow,extract))

@@ -100,6 +100,9 @@ export TILE_ANTENNA_ROUNDS := 3
 export TILE_ECO_SETUP_MARGIN := 0.35
 # Slew and capacitance repair in the ECO keeps this share of the limits free (percent).
 export TILE_ECO_SLEW_MARGIN := 10
+# Port input buffers over this slew (ns, slow corner) are resized to the buffer named after it.
+export TILE_ECO_PORT_SLEW := 0.5
+export TILE_ECO_PORT_BUFFER := sg13g2_buf_4
 # The hold margin also covers the new global and detailed route after the ECO, which moved a readout
 # input's hold slack from +0.061 ns to -0.044 ns at the fast corner.
 export TILE_ECO_HOLD_MARGIN := 0.12
@@ -107,3 +110,13 @@ export TILE_ECO_HOLD_MARGIN := 0.12
 # which covers the cell's delay at the slow corner (about 0.25 ns) and the setup margin.
 export TILE_ECO_SETUP_FLOOR := 0.50
 export TILE_ECO_HOLD_CELL := sg13g2_dlygate4sd1_1
+
+# Second timing ECO
+# It repairs what the first ECO's route left. Its hold margin is the smaller, since the first ECO's route
+# moved hold by up to 0.02 ns once the port buffers were strong (run N: +0.076 ns before it, +0.057 after).
+# Fill starts from TILE_ROUTED_STAGE.
+export TILE_ECO2_HOLD_MARGIN := 0.06
+# Run P's sign-off read three pins at 2.651 ns of slew against 2.507 after a second ECO that repaired
+# slew to 10% under the limit: the route after it lengthened their net by more than that.
+export TILE_ECO2_SLEW_MARGIN := 25
+TILE_ROUTED_STAGE := 9_4_route
