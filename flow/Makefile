@@ -258,7 +258,8 @@ $(TILE_BUILD)/9_3_eco.md5: FORCE
 $(TILE_BUILD)/9_3_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TILE_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
   SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TILE_ECO2_HOLD_MARGIN) HOLD_FINE_RANGE=$(TILE_HOLD_FINE_RANGE) \
   ECO_SETUP_FLOOR=$(TILE_ECO_SETUP_FLOOR) ECO_HOLD_CELL=$(TILE_ECO_HOLD_CELL) ECO_SLEW_MARGIN=$(TILE_ECO2_SLEW_MARGIN) \
-  HOLD_COARSE_CELLS="$(TILE_HOLD_COARSE_CELLS)" ECO_PORT_SLEW=$(TILE_ECO_PORT_SLEW) ECO_PORT_BUFFER=$(TILE_ECO_PORT_BUFFER)
+  HOLD_COARSE_CELLS="$(TILE_HOLD_COARSE_CELLS)" ECO_PORT_SLEW=$(TILE_ECO_PORT_SLEW) ECO_PORT_BUFFER=$(TILE_ECO_PORT_BUFFER) \
+  ECO_ROUTE_REPAIR=1
 $(TILE_BUILD)/9_3_eco.odb: $(TILE_BUILD)/9_2_route.odb $(TILE_BUILD)/9_3_eco.md5
 	$(call run_openroad,flow/tile/eco_timing.tcl)
 

@@ -133,6 +133,39 @@ foreach net [$block getNets] {
 puts "eco: wires taken off $unrouted nets"
 global_route -congestion_iterations 50 -verbose
 
+# Repair slew and capacitance on the new global route, where ECO_ROUTE_REPAIR is 1
+# The repair above times the old route. In the tile's runs P and Q an a221oi_1 that drives 378 um to two
+# loads passed it and then read 2.57 to 2.65 ns of slew against 2.507 on the new route. The new route's
+# estimate sees such nets; the buffers and resized cells are legalized alone and routed incrementally.
+if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
+  estimate_parasitics -global_routing
+  read_constraints
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set cells_routed [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  foreach inst $placed {
+    if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  puts "eco: [expr {[llength [$block getInsts]] - $cells_routed}] cells added on the new global route"
+}
+
 # Time the new global route
 estimate_parasitics -global_routing
 read_constraints
