@@ -130,8 +130,10 @@ set_dont_use sg13g2_buf_1
 repair_design
 
 # Repair setup
+# Buffer removal stays off in every setup repair of the top, so that the feedthrough buffers at the
+# column gaps (flow/top/feedthroughs.tcl) stay where placement fixed them.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 50
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 50 -skip_buffer_removal
 
 # Remove chains of rebuffer cells and repair again
 # Setup repair can string single-fanout rebuffer cells in series on a path that it then fails on,
@@ -180,7 +182,7 @@ puts "clock_tree: [llength $chained] rebuffer cells in chains of three or more"
 if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 50
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 50 -skip_buffer_removal
 }
 set count 0
 foreach inst [$block getInsts] {

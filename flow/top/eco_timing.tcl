@@ -65,7 +65,17 @@ rename repair_timing eco_repair_timing
 proc repair_timing {args} {
   if {[lsearch -exact $args -setup] >= 0 && ![info exists ::eco_design_repaired]} {
     set ::eco_design_repaired 1
-    repair_design
+    # A second ECO can repair to a transition under the kit's limits, set for this repair alone: after the
+    # first ECO of run N the paths that missed setup ran through cells that drove 250 fF at slews of 1.1
+    # to 1.7 ns (an sg13g2_mux2_1, an sg13g2_buf_1, an sg13g2_o21ai_1), within the limits of 2.5 ns.
+    if {[info exists ::env(ECO_MAX_TRANSITION)] && $::env(ECO_MAX_TRANSITION) ne ""} {
+      set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+      repair_design
+      set_max_transition 100 [current_design]
+      puts "eco: slew repaired to $::env(ECO_MAX_TRANSITION) ns, capacitance and fanout to their limits"
+    } else {
+      repair_design
+    }
     puts "eco: slew, capacitance and fanout repaired"
     eco_move_clock_leaves
   }

@@ -4,6 +4,57 @@ source flow/common/open.tcl
 # Remove rows under the tiles and SRAMs
 cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 
+# Keep the standard-cell wells away from the SRAMs
+# The SRAMs' n-wells reach their outline. Run L's sign-off found 211 NW.b1 markers (p-well under 1.8 um
+# between n-wells of different nets): above the 256x48 SRAM of the lower row, whose top edge lies 2.18 um
+# under a flipped row with its n-well at the bottom, and at the lower corners of every SRAM, beside the
+# rows of the side halos. Rows are therefore cut back to TOP_SRAM_ROW_HALO around each SRAM; the
+# tiles keep the halo of cut_rows.
+proc cut_rows_around {inst halo} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $halo}]
+  set x2 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMin] - $halo}]
+  set y2 [expr {[$box yMax] + $halo}]
+  set cut 0
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMax] <= $y1 || [$rbox yMin] >= $y2 || [$rbox xMax] <= $x1 || [$rbox xMin] >= $x2} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set origin [lindex [$row getOrigin] 0]
+    set y [lindex [$row getOrigin] 1]
+    set orient [$row getOrient]
+    set name [$row getName]
+    set sites [$row getSiteCount]
+    # Sites wholly west of x1, and sites wholly east of x2
+    set west [expr {max(0, ($x1 - $origin) / $step)}]
+    set east_first [expr {max(0, ($x2 - $origin + $step - 1) / $step)}]
+    set east [expr {$sites - $east_first}]
+    odb::dbRow_destroy $row
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin $y $orient HORIZONTAL [expr {min($west, $sites)}] $step
+    }
+    if {$east > 0} {
+      odb::dbRow_create $block ${name}_e $site [expr {$origin + $east_first * $step}] $y $orient HORIZONTAL \
+        $east $step
+    }
+    incr cut
+  }
+  return $cut
+}
+set sram_row_halo [ord::microns_to_dbu $::env(TOP_SRAM_ROW_HALO)]
+set rows_cut 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact [list $::env(TOP_LANE_SRAM) $::env(TOP_STUB_SRAM)] [[$inst getMaster] getName]] >= 0} {
+    incr rows_cut [cut_rows_around $inst $sram_row_halo]
+  }
+}
+puts "pdn: $rows_cut rows cut back to $::env(TOP_SRAM_ROW_HALO) um around the SRAMs"
+
 # Connect cells, SRAMs and tiles
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

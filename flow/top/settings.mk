@@ -77,10 +77,18 @@ export TOP_TM2_WIDTH := 5.0
 export TOP_SRAM_STRAP_WIDTH := 2.0
 export TOP_SRAM_STRAP_PITCH := 15.12
 export TOP_SRAM_STRAP_OFFSET := 4.0
+# Rows end this far (um) from each SRAM's outline, so that no standard-cell n-well comes within the 1.8 um
+# of p-well that NW.b1 asks between n-wells of different nets; a cell's n-well reaches about 0.4 um
+# beyond its row.
+export TOP_SRAM_ROW_HALO := 2.5
 
 # Placement
 TOP_PLACE_DENSITY := 0.60
 TOP_PLACE_TIMING_DRIVEN := 1
+# Nets with pins in both channels get a buffer at the mouth of a column gap (flow/top/feedthroughs.tcl),
+# in up to this many rows on each side of the lower SRAM row.
+export TOP_FEEDTHROUGH_CELL := sg13g2_buf_4
+export TOP_FEEDTHROUGH_ROWS := 6
 # The tree reaches each clock gate before the flops behind it, by the gate's own delay and its subtree.
 # Placement and its repair time the gates that much early, with the tile's figure for the same gate cell.
 export TOP_GATE_LATENCY := -0.60
@@ -121,20 +129,24 @@ export TOP_ANTENNA_ROUNDS := 2
 export TOP_ECO_ANTENNA_ROUNDS := 3
 
 # Timing ECO
-# The routed database that fill starts from: 12_route, or 12_2_route behind the timing ECO.
-TOP_ROUTED_STAGE := 12_2_route
+# The routed database that fill starts from: 12_route, 12_2_route behind the timing ECO, or 12_4_route
+# behind the second ECO. Run O's second ECO took the final setup from -0.774 to -0.612 ns (TNS -30.2 to
+# -12.6) and hold from -0.086 to -0.007 ns at the slow corner.
+TOP_ROUTED_STAGE := 12_4_route
 export TOP_ECO_SETUP_MARGIN := 0.20
-# The top's ECO makes no hold repair for now: with a margin of 0.10 ns it added 2,026 delay cells for the
-# -0.288 ns (TNS -24.8) that it read, legalization moved cells 74,854 um, and the new global route ended
-# with 2,032 overflows around the SRAMs (GRT-0116). A margin this far below zero leaves repair_hold and
-# the delay-cell mending without an endpoint.
-export TOP_ECO_HOLD_MARGIN := -5.0
+# In run L, with a margin of 0.10 ns, the ECO added 2,026 delay cells for the -0.288 ns (TNS -24.8) that
+# it read, legalization moved cells 74,854 um, and the new global route ended with 2,032 overflows around
+# the SRAMs (GRT-0116), so that run made no hold repair after the tree. With the feedthrough buffers the
+# global route before the ECO used 29.9% of the resources, and the ECO repairs hold to this margin again.
+export TOP_ECO_HOLD_MARGIN := 0.03
 # A hold miss that repair_hold leaves gets a delay cell where setup keeps this slack,
 # which covers the cell's delay at the slow corner (about 0.25 ns) and the setup margin.
 export TOP_ECO_SETUP_FLOOR := 0.50
 export TOP_ECO_HOLD_CELL := sg13g2_dlygate4sd1_1
 # A clock leaf buffer whose farthest sink lies further than this (um) is moved to its sinks.
 export TOP_ECO_CLOCK_LEAF_REACH := 250
+# The second ECO (12_3_eco) repairs slew to this transition (ns) first.
+TOP_ECO2_MAX_TRANSITION := 1.0
 
 # Hand-off views
 TOP_ROUTED_IMAGE ?= $(ROOT)/runs/$(TOP)_routed.png

@@ -75,7 +75,7 @@ top-pdn: $(TOP_BUILD)/7_pdn.odb $(TOP_BUILD)/reports/7_tm2_spacing.txt
 $(TOP_BUILD)/7_pdn.md5: FORCE
 	$(call stamp,flow/common/open.tcl flow/top/pdn.tcl,\
 	  $(call values,TOP_RING_WIDTH TOP_RING_SPACING TOP_RING_OFFSET TOP_STRAP_PITCH TOP_STRAP_OFFSET TOP_TM1_WIDTH \
-	    TOP_TM2_WIDTH TOP_SRAM_STRAP_WIDTH TOP_SRAM_STRAP_PITCH TOP_SRAM_STRAP_OFFSET))
+	    TOP_TM2_WIDTH TOP_SRAM_STRAP_WIDTH TOP_SRAM_STRAP_PITCH TOP_SRAM_STRAP_OFFSET TOP_SRAM_ROW_HALO))
 
 $(TOP_BUILD)/7_pdn.odb: $(TOP_BUILD)/6_scan.odb $(TOP_BUILD)/7_pdn.md5
 	$(call run_openroad,flow/top/pdn.tcl)
@@ -90,13 +90,13 @@ top-place: $(TOP_BUILD)/8_place.odb $(TOP_BUILD)/reports/7_tm2_spacing.txt $(TOP
 
 # The tile's Liberty views enter here, since they steer timing-driven placement and repair.
 $(TOP_BUILD)/8_1_global_place.md5: FORCE $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
-	$(call stamp,flow/common/open.tcl flow/common/global_place.tcl $(TOP_FUNC_SDC) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST),\
-	  $(call values,TOP_PLACE_DENSITY TOP_PLACE_TIMING_DRIVEN TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_LAYER_ADJUSTMENTS \
-	    TOP_GATE_LATENCY))
+	$(call stamp,flow/common/open.tcl flow/top/global_place.tcl flow/top/feedthroughs.tcl $(TOP_FUNC_SDC) $(TOP_TILE_LIB_SLOW) \
+	  $(TOP_TILE_LIB_FAST),$(call values,TOP_PLACE_DENSITY TOP_PLACE_TIMING_DRIVEN TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
+	    TOP_LAYER_ADJUSTMENTS TOP_GATE_LATENCY TOP_FEEDTHROUGH_CELL TOP_FEEDTHROUGH_ROWS))
 
 $(TOP_BUILD)/8_1_global_place.odb: private STAGE_ENV = PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(TOP_PLACE_TIMING_DRIVEN)
 $(TOP_BUILD)/8_1_global_place.odb: $(TOP_BUILD)/7_pdn.odb $(TOP_BUILD)/8_1_global_place.md5
-	$(call run_openroad,flow/common/global_place.tcl)
+	$(call run_openroad,flow/top/global_place.tcl)
 
 $(TOP_BUILD)/8_2_scan_stitch.md5: FORCE
 	$(call stamp,flow/common/scan_stitch.py,$(call values,TOP_SCAN_CHAINS TOP_SCAN_FIRST_CHAIN TOP_SCAN_BAND_HEIGHT))
@@ -114,11 +114,12 @@ $(TOP_BUILD)/8_3_ties.odb: $(TOP_BUILD)/8_2_scan_stitch.odb $(TOP_BUILD)/8_3_tie
 	$(call run_python,flow/common/tie_share.py)
 
 $(TOP_BUILD)/8_place.md5: FORCE
-	$(call stamp,flow/common/open.tcl flow/common/detail_place.tcl $(TOP_FUNC_SDC),$(call values,TOP_FREE_PORTS TOP_GATE_LATENCY))
+	$(call stamp,flow/common/open.tcl flow/common/detail_place.tcl flow/top/detail_place.tcl $(TOP_FUNC_SDC),\
+	  $(call values,TOP_FREE_PORTS TOP_GATE_LATENCY))
 
 $(TOP_BUILD)/8_place.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)"
 $(TOP_BUILD)/8_place.odb: $(TOP_BUILD)/8_3_ties.odb $(TOP_BUILD)/8_place.md5
-	$(call run_openroad,flow/common/detail_place.tcl)
+	$(call run_openroad,flow/top/detail_place.tcl)
 
 # Placement reports
 # The report session loads the slow corner alone, so that its slack is that corner's.
@@ -264,6 +265,29 @@ $(TOP_BUILD)/12_2_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERAT
   ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS)
 $(TOP_BUILD)/12_2_route.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/12_2_route.odb: $(TOP_BUILD)/12_1_eco.odb $(TOP_BUILD)/12_2_route.md5
+	$(call run_openroad,flow/common/detail_route.tcl)
+
+# Second timing ECO
+# It repeats the ECO on the ECO's route, with slew repaired to TOP_ECO2_MAX_TRANSITION first.
+$(TOP_BUILD)/12_3_eco.md5: FORCE
+	$(call stamp,flow/common/open.tcl flow/top/eco_timing.tcl flow/common/eco_timing.tcl flow/common/extract.tcl \
+	  flow/common/scale_spef.py flow/top/routing_setup.tcl,$(call values,RCX_CAP_SCALE TOP_FREE_PORTS TOP_ECO_SETUP_MARGIN \
+	    TOP_ECO_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS TOP_ECO_SETUP_FLOOR TOP_ECO_HOLD_CELL \
+	    TOP_ECO_CLOCK_LEAF_REACH TOP_ECO2_MAX_TRANSITION))
+
+$(TOP_BUILD)/12_3_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
+  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_FINE_RANGE=$(TOP_HOLD_FINE_RANGE) \
+  ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_CLOCK_LEAF_REACH=$(TOP_ECO_CLOCK_LEAF_REACH) \
+  MACRO_LIBS_SLOW="$(TOP_FINAL_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_FINAL_MACRO_LIBS_FAST)" \
+  HOLD_COARSE_CELLS="$(TOP_HOLD_COARSE_CELLS)" ECO_MAX_TRANSITION=$(TOP_ECO2_MAX_TRANSITION)
+$(TOP_BUILD)/12_3_eco.odb: $(TOP_BUILD)/12_2_route.odb $(TOP_BUILD)/12_3_eco.md5 $(TOP_FINAL_TILE_LIB_SLOW) \
+  $(TOP_FINAL_TILE_LIB_FAST)
+	$(call run_openroad,flow/top/eco_timing.tcl)
+
+$(TOP_BUILD)/12_4_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+  ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS)
+$(TOP_BUILD)/12_4_route.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/12_4_route.odb: $(TOP_BUILD)/12_3_eco.odb $(TOP_BUILD)/12_2_route.md5
 	$(call run_openroad,flow/common/detail_route.tcl)
 
 # Fill and final database
