@@ -333,6 +333,85 @@ delay-cell mending leaves the readout inputs whose port buffers drive the
 long wire. Run M was not signed off, and run L stays the tile's layout on
 record.
 
+Runs N to R: port buffers, a second ECO and a repair on the new route
+-----------------------------------------------------------------------
+
+These runs start from run L's routed database (``9_route``), whose stages
+before the ECO did not change, with the flow's scaled extraction of run M.
+Every figure below is the flow's final report with that extraction unless
+it names sign-off.
+
+Run N resizes port input buffers whose slew at the slow corner exceeds
+0.5 ns to ``sg13g2_buf_4`` ahead of the ECO's repairs
+(``TILE_ECO_PORT_SLEW``). Run M's readout buffers were ``sg13g2_buf_1``
+driving a wire across the tile at 1.1 to 1.5 ns of slew, which left their
+setup under the mending floor. The ECO resized 63 buffers, put in 395 hold
+cells and 146 mending cells, and the final read::
+
+   report: 10_final_slow at the slow corner, parasitics from extract
+   worst slack max -0.036
+   report: 10_final_fast at the fast corner, parasitics from extract
+   worst slack min 0.057
+
+Hold closed. The one setup miss is a FIFO row clock gate enable
+(``u_fifo.g_bank[1].g_row[1].u_gate``, from ``select_first_time[1]``),
+whose last cell, an ``sg13g2_nor2_1``, drives 106 fF at a slew of 1.36 ns
+after the route; the ECO had it at +0.294 ns. The input path report then
+failed on 41 antenna diodes that the router put on the stronger buffers'
+wires; a diode is no load, and the report now passes over it.
+
+A last round that resizes cells and routes only their nets was tried next,
+and dropped. It resized the gate's driver alone (setup +0.014 ns in the
+session), but the detailed router refused five untouched port nets whose
+wires, read back from the database, carry a diagonal jog at the pin
+(``DRT-1010``). With the port nets' wires taken off as well, the router read
+342,190 violations after its first iteration, in a session of its own and in
+the ECO's session, with the guides of untouched nets cleared too. It laid
+the wiring again over the kept wires, so no incremental route serves.
+
+Run P adds a second ECO (``9_3_eco``, ``9_4_route``) on the first ECO's
+route, with a hold margin of 0.06 ns. It resized 185 cells and put in 119
+delay cells. Sign-off passed slack (setup +0.118 ns, hold +0.043 ns, equal to
+the flow's figures) and failed three pins at 2.651 ns of slew against
+2.507. Run Q repeats it with slew repaired to 25% under the limit; slack
+passed again (+0.018 ns and +0.056 ns) and the same three pins read 2.571
+ns::
+
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst _23681_/A2 2.571 ns (at most 2.507), _21542_/A_N 2.571 ns (at most 2.507)
+   SIGNOFF FAIL stub_tile (not signed off): 27 passed; failed: electrical
+
+They are the loads of an ``sg13g2_a221oi_1`` (``_21541_``) that drives
+378 um of wire (125 fF). The ECO's slew repair times the old route, which
+had this net within the margin; the new route after it did not. Run R
+therefore repairs slew and capacitance once more on the new global route,
+inside the second ECO (``ECO_ROUTE_REPAIR``), and legalizes and routes the
+new cells incrementally before the detailed route. It found one slew and two
+capacitance misses there and put in three buffers. The first ECO's stages
+(``9_1_eco``, ``9_2_route``) were not run again for run R (``make -o``):
+their scripts changed only by that switch, which they leave off. That a
+rebuild repeats them exactly was not shown.
+
+``signoff run signoff/stub_tile.toml -j 6 --out build/signoff/stub_tile
+--record`` on run R::
+
+   figures: ... power_mw=19.828 period_ns=7.3 setup_slack_ns=0.028578 hold_slack_ns=0.060624 timed_endpoints=17900 ...
+   SIGNOFF PASS stub_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+The margins are thin: +0.029 ns of setup at the slow corner and +0.061 ns
+of hold at the fast corner, and each ECO's full route moved single paths by
+up to 0.33 ns in these runs. The readout inputs carry 873 delay cells in
+all for their -0.65 ns minimum input delay.
+
+=============================  ==========  ==========  ==========  ==========
+final, scaled extraction       run N       run P       run Q       run R
+=============================  ==========  ==========  ==========  ==========
+setup, slow (ns)               -0.036      +0.118      +0.018      +0.029
+hold, fast (ns)                +0.057      +0.043      +0.056      +0.061
+sign-off                       not run     slack pass, slack pass, PASS
+                                           3 slew      3 slew
+                                           pins        pins
+=============================  ==========  ==========  ==========  ==========
+
 Not checked
 -----------
 
