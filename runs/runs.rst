@@ -108,3 +108,42 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - not recorded
      - ``stub_tile_route.rst``
 
+   * - tile runs N to R: port buffers, a second ECO, slew repair on the
+       ECO's new global route
+     - ``stub_tile``
+     - f490308 (RTL); 4b71e35 (N), cd3a8f6 (P, Q), 31954c9 (R)
+     - GDS and full sign-off (run R: ``SIGNOFF PASS``)
+     - -0.036 (N), +0.118 (P), +0.018 (Q), +0.029 (R), final with the
+       scaled extraction; +0.029 (R, sign-off)
+     - 0.000 (R)
+     - +0.057 (N), +0.043 (P), +0.056 (Q), +0.061 (R) fast; +0.061 (R,
+       sign-off)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 476,578 routed (R)
+     - ``stub_tile_route.rst``
+   * - top run N: feedthrough buffers at the column gaps, rows cut back
+       from the SRAMs, ECO hold repair
+     - ``stub_finder``
+     - 29c21c6 (RTL), 2ddbc83 (flow)
+     - final database; sign-off stopped in its last DRC deck
+     - -0.275 (clock tree), -0.004 (global route), -1.373 (ECO input),
+       -0.774 (final, scaled extraction and sign-off)
+     - -0.7 (global route), -30.2 (final, 108 endpoints)
+     - +0.024 (clock tree), -0.447 slow (global route), -0.086 slow and
+       -0.066 fast (final and sign-off)
+     - 0 (30.1% of resources after the ECO)
+     - 0 (router); 7 of 8 sign-off decks without a marker
+     - not recorded
+     - ``stub_finder_route.rst``
+   * - top run O: run N with a second ECO
+     - ``stub_finder``
+     - 29c21c6 (RTL), 2ddbc83 (flow)
+     - GDS and full sign-off
+     - -0.612 (final, scaled extraction)
+     - -12.6 (final, 73 endpoints)
+     - -0.007 slow, -0.023 fast (final)
+     - 0 (30.28% after the second ECO)
+     - 0 (router); sign-off: see the record
+     - not recorded
+     - ``stub_finder_route.rst``

@@ -362,6 +362,165 @@ top-to-tile feed and configuration paths met at the slow corner; at the fast
 corner the stub outputs of tiles 0 and 1 into the top miss hold by 0.031 and
 0.026 ns. Its summary is in ``flat_timing.txt``.
 
+Run N: feedthrough buffers at the column gaps
+--------------------------------------------
+
+Run L's worst setup path ran through an ``sg13g2_a21oi_1`` (``_35175_``)
+whose two pins stood 269 um apart, one in each channel, at x = 210 um over
+the first inner SRAM. Its routed wire was 2,329 um long (read from the final
+database), since the SRAM closes Metal2 and Metal4 over its body and the
+route went round through a column gap; it drove 528 fF at 6.7 ns of slew.
+Placement, the repairs and the ECO estimate such a net straight through the
+SRAM, so none of them saw the length, and each new route moved the detours
+(the ECO mended the NAND of the first sign-off, and this AOI took its place).
+
+Run N rebuilds the top from synthesis with three changes:
+
+- After global placement, every net with pins on both sides of the lower
+  SRAM row gets a buffer (``ft_*``, ``sg13g2_buf_4``) at the mouth of the
+  opening that its pins reach with the least horizontal wire, on the side
+  away from its driver; the pins on that side move to the buffer's output
+  (``flow/top/feedthroughs.tcl``). The buffers are fixed for a second global
+  placement from the first one's positions, which draws the nets' cells
+  towards their gaps, and nets that cross only after it get buffers too.
+  Every setup repair of the top then runs with ``-skip_buffer_removal``.
+  ``dont_touch`` on the buffers stopped timing-driven placement
+  (``RSZ-3006``), and fixed buffers that repair resized overlapped their
+  neighbours (``DPL-0033``), so they are freed for legalization after the
+  second placement.
+- Rows end 2.5 um from each SRAM (``TOP_SRAM_ROW_HALO``) against NW.b1.
+- The ECO repairs hold to 0.03 ns again.
+
+::
+
+   feedthroughs: 690 nets cross the lower SRAM row (1 with over 8 loads); 690 buffers put in, 0 nets without a free slot
+   feedthroughs: 116 nets cross the lower SRAM row (0 with over 8 loads); 116 buffers put in, 0 nets without a free slot
+   feedthroughs: lower mouths, used of slots from west to east: 37/95, 61/197, 112/197, 73/197, 81/197, 45/96
+   feedthroughs: upper mouths, used of slots from west to east: 35/96, 82/198, 68/198, 53/198, 71/198, 88/96
+
+======================================  ==================  ==================
+slow corner unless named                run L               run N
+======================================  ==================  ==================
+global route, resources used            31.3%               29.9%
+global route overflow                   0                   0
+setup at 11_2_reroute (ns)              -1.659 (TNS -17.1)  -0.004
+hold at 11_2_reroute (ns)               -0.500              -0.447 slow,
+                                                            -0.337 fast
+ECO input, extracted (ns)               -4.070 setup,       -1.373 setup,
+                                        -0.288 hold         -0.339 hold
+ECO hold cells                          none (2,026 with    710
+                                        a margin of 0.10
+                                        overflowed)
+ECO global route                        0 overflow          30.1%, 0 overflow
+final, flow extraction (ns)             -3.978 setup        -0.774 setup
+                                                            (TNS -30.2, 108
+                                                            endpoints),
+                                                            -0.086 hold slow,
+                                                            -0.066 hold fast
+======================================  ==================  ==================
+
+The ECO's hold repair now fits: 710 delay cells, and its new global route
+has no overflow. The clock tree of run N took 1,309 hold cells at the tree
+stage.
+
+The setup misses that remain at the final database are the lane writers'
+descriptor entries and slot gates (-0.71 ns, 54 endpoints), their
+``lane_last`` (-0.63 ns), the merger and queue, and one address of the lower
+single-port SRAM (-0.774 ns). That path runs from the SRAM's own output
+through a feedthrough into the upper channel, a ``sg13g2_mux2_1`` that drives
+271 fF at 1.7 ns of slew, and a feedthrough back to the SRAM's address.
+Weak cells driving long wires within the kit's slew limit of 2.5 ns recur
+on these paths (an ``sg13g2_buf_1`` fanout at 1.59 ns, an ``sg13g2_inv_2`` at
+0.8 ns into 252 fF). The ECO's estimate after its global route was -0.322 ns,
+and the final read 0.45 ns worse.
+
+Run N's sign-off (``signoff run signoff/stub_finder.toml -j 8 --record``)
+was stopped during its last DRC deck, to free the machine for run O, so it
+left no verdict and wrote no figures. Before it stopped it had read::
+
+   fail setup/func/slow_1p08V_125C: -0.77356 ns (at least 0), u_stub_ram0.u_macro/A_DOUT[0] to u_stub_ram0.u_macro/A_ADDR[0]; 108 of 12561 endpoints miss, by 30.16 ns in all
+   fail hold/func/slow_1p08V_125C: -0.08626 ns (at least 0), u_sorter.u_queue.g_entry[8].entry[4]$_DFF_P_/Q to u_sorter.u_queue.g_entry[11].entry[4]$_DFF_P_/SCD; 16 of 12560 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.066314 ns (at least 0), outer_data[84]$_DFF_P_/Q to u_outer_ram2.u_macro/A_DIN[20]; 21 of 12560 endpoints miss
+   fail removal/shift/slow_1p08V_125C: -0.098399 ns (at least 0), rst_n to u_reset_sync.meta_n$_DFF_PN0_/RESET_B; 2 of 1610 endpoints miss
+   fail port_skew/func/slow_1p08V_125C/clk: 0.51535 ns (at most 0.5), u_sorter.u_output.g_waiting[1].word[31]$_DFF_P_/CLK at 3.034, mean 3.549; 1 of 333 port registers over
+   fail slew/func/slow_1p08V_125C: 6 pins over; worst u_inner_ram1.u_macro/A_DIN[0] 1.208 ns (at most 0.5952), _36736_/B1 2.661 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 33 pins over; worst u_inner_ram2.u_macro/B_DOUT[24] 96.38 fF (at most 64), u_stub_ram0.u_macro/A_DOUT[39] 88.77 fF (at most 64)
+
+and passed the benches, equivalence, structure, crossings, the grid,
+antennas, parasitics, exceptions, constraints, power, routing, IR drop,
+mutants, the RTL comparison and LVS. The clock-pin slew at the typical
+corner passed. Seven of DRC's eight decks had finished, the wells deck among
+them, each with an empty marker database; NW.b1 is in the wells deck.
+
+Run O: a second ECO
+-------------------
+
+Run O repeats the top's ECO on run N's ECO route (``12_3_eco``,
+``12_4_route``), with slew repaired first to 1.0 ns, a limit set for that
+repair alone (``TOP_ECO2_MAX_TRANSITION``). It ran in a copy of run N's
+build folder, which then became the top's build folder. The repair found 420
+slew misses at 1.0 ns and put in 249 buffers and resized 293 cells; setup
+repair resized 111 more, and hold repair put in 154 delay cells. Its new
+global route used 30.28% of the resources without overflow.
+
+======================================  ==================  ==================
+final, flow extraction, slow corner     run N               run O
+======================================  ==================  ==================
+setup WNS / TNS (ns)                    -0.774 / -30.2      -0.612 / -12.6
+setup endpoints missing                 108                 73
+hold, slow / fast (ns)                  -0.086 / -0.066     -0.007 / -0.023
+slew misses (pins, flow report)         6                   3
+======================================  ==================  ==================
+
+The misses left are the lane writers' slot clock gates (-0.612 ns, 30
+endpoints), the configuration address into tiles 2 and 3 (-0.59 ns), the
+walk-table clock gates and the writers' descriptor entries (-0.19 ns).
+
+Sign-off of run O
+-----------------
+
+The first sign-off of run O started while the tile's sign-off of run R was
+emptying and refilling its folder, and read no passed tile from it::
+
+   ERROR lvs          12 of 13 items passed, 512 s
+           error inside/stub_tile: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+It was stopped and run again once the tile's run had ended
+(``signoff run signoff/stub_finder.toml -j 14 --record``)::
+
+   fail setup/func/slow_1p08V_125C: -0.61172 ns (at least 0), inner_data[94]$_DFF_P_/Q to u_control.g_writer[2].u_writer.u_descriptors.g_slot[3].u_gate.u_cell/GATE; 72 of 12561 endpoints miss, by 12.42 ns in all
+   fail hold/func/slow_1p08V_125C: -0.011447 ns (at least 0), ...g_slot[6].descriptor[19]$_DFF_P_/Q to ...g_slot[4].descriptor[20]$_DFF_P_/SCD; 2 of 12560 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.022992 ns (at least 0), outer_data[25]$_DFF_P_/Q to u_outer_ram0.u_macro/A_DIN[25]; 4 of 12560 endpoints miss
+   fail removal/shift/slow_1p08V_125C: -0.062961 ns (at least 0), rst_n to u_reset_sync.meta_n$_DFF_PN0_/RESET_B; 2 of 1610 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 41 pins over; worst wire27509/X 382 fF (at most 300), wire27417/X 357.8 fF (at most 300)
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst u_stub_ram1.u_macro/A_DIN[16] 0.7118 ns (at most 0.5952), ...
+   fail port_buffers: 192 ports meet logic with no buffer or pad between: readout_in[0], readout_in[10], ...
+   PASS  drc          (every deck without a marker)
+   PASS  levels       1 of 1 items passed
+
+DRC is clean: the NW.b1 markers of run L are gone with the rows cut back.
+The clock checks passed: the clock-pin slew at the typical corner and the
+port skew. That run still ended ``SIGNOFF FAIL``, because the pending rows
+for DRC and the clock checks named misses that no longer existed; with those
+rows removed, the run is repeated.
+
+The figures of that run: 146.2 mW (each tile at its own 19.83 mW), 0.07% of
+static IR drop, 24,035 logic cells (26,271 synthesized), 3.31 m of wire.
+
+The port buffer check is new to this record: the readout ports run on their
+Metal3 tracks straight to tile 0's and tile 3's pins, as the floorplan
+aligns them, and the tiles' own port buffers stand behind those pins.
+
+Own checks on tile run R and top run O (``make own-flat-timing
+own-clock-skew own-scan-shift own-xcheck own-floorplan own-clock-slew``, on
+the folder of the first complete sign-off of run O): scan shift, the
+four-state check, the floorplan check and the clock-slew check pass. Flat
+timing fails 2 of 39 boundary groups, the configuration inputs of tiles 2
+and 3 (-0.976 and -1.088 ns at the slow corner); the stub outputs of tiles 0
+and 1, which missed hold by 0.031 ns in run L, pass. Clock skew is 1.110 ns
+over all clock pins at the slow corner (run L: 1.203 ns) and 0.512 ns at the
+fast one. The summary is in ``flat_timing.txt``.
+
 Stream-out
 ----------
 
@@ -378,6 +537,14 @@ single-port SRAM's GDS, it stopped as it should::
 Not done
 --------
 
-The top's hold is not repaired after the tree. Placement does not keep the
-cells of a net on one side of an SRAM row. The clock leaf moves of the ECO
-were not balanced against the tiles' insertion delay again.
+Run L left the top's hold unrepaired after the tree; runs N and O repair it
+in the ECOs. Placement still does not keep the cells of a net on one side of
+an SRAM row; the feedthrough buffers make such nets visible to the repairs
+instead. The clock leaf moves of the ECO were not balanced against the
+tiles' insertion delay again.
+
+The ECOs still route the whole top again, and run N's final read 0.45 ns
+worse than the ECO's own estimate. The lane writers' slot clock gates are
+reached by the clock before the flops that launch into them; no useful skew
+was tried. The top's clock tree was not changed, so the skew between the
+top's registers and the tiles' stays above 0.6 ns at the slow corner.
