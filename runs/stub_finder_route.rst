@@ -548,3 +548,10 @@ worse than the ECO's own estimate. The lane writers' slot clock gates are
 reached by the clock before the flops that launch into them; no useful skew
 was tried. The top's clock tree was not changed, so the skew between the
 top's registers and the tiles' stays above 0.6 ns at the slow corner.
+
+The configuration address into tiles 2 and 3 (flat timing -1.088 ns) comes
+from one register of feeder 0 at the west end, clocked at 4.14 ns, and runs
+about 3 mm east through an ``sg13g2_buf_4`` and an ``sg13g2_buf_1`` repeater
+that drives 312 fF at 1.97 ns of slew, into a tile clock gate's enable
+clocked at 2.5 ns less its own subtree. Neither a copy of the register for
+the far tiles nor stronger repeaters were tried.
