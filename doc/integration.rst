@@ -31,7 +31,7 @@ in the repository.
    * - tile GDS
      - ``make -f flow/Makefile tile-gds``
      - ``build/stub_tile/stub_tile.gds``
-     - target exists, no routed tile recorded yet
+     - routed tile; tile run R passed sign-off
    * - tile LEF
      - ``make views``
      - ``build/stub_tile/stub_tile.lef``
@@ -48,14 +48,14 @@ in the repository.
      - none, source files
      - ``constraints/stub_finder_func.sdc``, ``constraints/stub_finder_shift.sdc``
      - complete for both modes
-   * - top GDS, LEF, Liberty
-     - none yet
-     -
-     - not built, the top flow stops after placement
-   * - SPEF, routed netlists
-     - none yet
-     -
-     - not built at either level
+   * - top GDS, LEF
+     - ``make -f flow/Makefile top-views``
+     - ``build/stub_finder/stub_finder.gds``, ``stub_finder.lef``
+     - routed top with the tiles' layout; top run O, not signed off
+   * - SPEF, SDC and routed netlists
+     - ``make views``
+     - ``build/LEVEL/LEVEL.spef``, ``LEVEL.sdc``, ``LEVEL.v``
+     - written by ``flow/common/handoff.tcl`` from each level's final database
 
 The views for the top must come from the tile after its clock tree, because a
 view of the placed tile carries an unbuffered clock net. By default
@@ -233,10 +233,10 @@ The block has twelve chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7
 run through the tiles (chain 2t+j through tile t's chain j) and chains 8 to
 11 through the top's own flops. The chains are stitched by location after
 global placement, and each level's flow writes the order of its chains to
-``reports/scan_chains.txt`` in its build folder. The run record *Tile
-placement, first pass* gives tile chains of 2,054 flops. The lengths of the
-top's chains have not been recorded, and no chain has yet been simulated
-through the top. The project provides no test patterns.
+``reports/scan_chains.txt`` in its build folder. In tile run R and top run O
+each tile chain holds 1,930 flops and each of the top's four chains 1,384,
+and ``make own-scan-shift`` shifts a pattern through every chain of both
+routed netlists. The project provides no test patterns.
 
 What you must not do
 --------------------
@@ -258,7 +258,8 @@ What you must not do
 Status
 ------
 
-Neither level is signed off. The run records cover the placement of the tile
-and of the top, the latter with tile views of the placed tile. No routed
-database, GDS, flat timing report across the tiles, static IR drop of the
-top, DRC, LVS or scan simulation through the chains has been recorded.
+The tile is signed off (tile run R, ``SIGNOFF PASS``). The top (run O) is
+routed to GDS and passes DRC, LVS, antennas, IR drop and the clock checks at
+sign-off, and misses setup on 72 endpoints (worst -0.612 ns), hold on six
+and the slew and capacitance limits on some pins; the README gives the
+figures and ``signoff/pending`` each open item.
