@@ -502,7 +502,9 @@ DRC is clean: the NW.b1 markers of run L are gone with the rows cut back.
 The clock checks passed: the clock-pin slew at the typical corner and the
 port skew. That run still ended ``SIGNOFF FAIL``, because the pending rows
 for DRC and the clock checks named misses that no longer existed; with those
-rows removed, the run is repeated.
+rows removed, the run was repeated (``-j 14 --record``) and ended::
+
+   SIGNOFF OPEN stub_finder (not signed off): 27 passed; open: slack, electrical, goals
 
 The figures of that run: 146.2 mW (each tile at its own 19.83 mW), 0.07% of
 static IR drop, 24,035 logic cells (26,271 synthesized), 3.31 m of wire.

@@ -21,7 +21,9 @@ is drawn by `flow/common/image.py` from the final DEF.
 
 The tile is **signed off**: `signoff` on tile run R ends in
 `SIGNOFF PASS stub_tile` (28 passed). The whole design is **not signed off**:
-the top (run O) ends in `SIGNOFF FAIL`, on two rows of `signoff/pending` that named DRC and clock misses which run O no longer has, besides its open slack, electrical and throughput items. Both levels are routed to GDS at full size, and
+the top (run O) ends in `SIGNOFF OPEN stub_finder` (27 passed; open: slack,
+electrical, goals), so every check that it fails is listed in
+`signoff/pending`. Both levels are routed to GDS at full size, and
 both have a full `signoff` run on record (figures in `runs/signoff.csv`).
 The top's open items are setup on 72 endpoints (worst -0.612 ns), small hold
 and reset-removal misses, slew and capacitance on repeaters and SRAM pins, the
