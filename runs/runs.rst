@@ -147,3 +147,15 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router); sign-off: see the record
      - not recorded
      - ``stub_finder_route.rst``
+   * - top run P: run O's second ECO with the repair on its new global
+       route (experiment, not adopted)
+     - ``stub_finder``
+     - 29c21c6 (RTL), 8d3abc5 (flow, switch set in the environment)
+     - final database, not signed off
+     - -0.799 (final, scaled extraction)
+     - -19.9 (final, 78 endpoints)
+     - +0.016 slow, -0.026 fast (final)
+     - 0 (30.28%)
+     - 0 (router)
+     - not recorded
+     - ``stub_finder_route.rst``

@@ -523,6 +523,31 @@ and 1, which missed hold by 0.031 ns in run L, pass. Clock skew is 1.110 ns
 over all clock pins at the slow corner (run L: 1.203 ns) and 0.512 ns at the
 fast one. The summary is in ``flat_timing.txt``.
 
+Run P: the second ECO with a repair on its new global route
+-----------------------------------------------------------
+
+Run P repeated run O's second ECO in a copy of the build folder with the
+tile's switch on (``ECO_ROUTE_REPAIR=1 ECO_SLEW_MARGIN=10`` in the
+environment of ``make ... TOP_BUILD=build/stub_finder_p top-final``, stages
+before ``12_3_eco`` kept with ``make -o``). The repair on the new global
+route found 2 slew and 13 capacitance misses and put in 12 buffers. It was
+not signed off.
+
+=====================================  ==================  ==================
+final, flow extraction                 run O               run P
+=====================================  ==================  ==================
+setup, slow (ns)                       -0.612 (73          -0.799 (78
+                                       endpoints)          endpoints)
+hold, slow / fast (ns)                 -0.007 / -0.023     +0.016 / -0.026
+misses in the slow electrical report   48 lines            37 lines
+=====================================  ==================  ==================
+
+Setup came out 0.19 ns worse, and the repeaters that sign-off reads over
+300 fF (``wire27509`` and its neighbours, 0.34 to 0.36 pF in the flow's
+report) were still over, so the top keeps run O and the switch stays off
+for the top. The global route's estimate and the extracted route still
+differ on these long nets.
+
 Stream-out
 ----------
 
