@@ -57,9 +57,43 @@ for net in block.getNets():
         misses += 1
         rows.append((net.getName(), f"{first} {first_layer} {first_y:.3f}", f"{second} {second_layer} {second_y:.3f}", f"{offset:.3f}"))
 
+# Compare each readout port with the tile pin behind its port buffer
+# A buffered readout port (flow/top/port_buffers.tcl) reaches its tile pin through one buffer; the port
+# and the tile pin must still share a track.
+buffered = 0
+for term in block.getBTerms():
+    name = term.getName()
+    if not (name.startswith("readout_in") or name.startswith("readout_out")):
+        continue
+    net = term.getNet()
+    iterms = list(net.getITerms()) if net else []
+    if any(iterm.getInst().getMaster().getName() == "stub_tile" for iterm in iterms):
+        continue
+    tile_pins = []
+    if len(iterms) == 1:
+        for other in iterms[0].getInst().getITerms():
+            other_net = other.getNet()
+            if other_net is None or other_net.getName() == net.getName() or other.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            tile_pins += [iterm for iterm in other_net.getITerms() if iterm.getInst().getMaster().getName() == "stub_tile"]
+    checked += 1
+    if len(tile_pins) != 1:
+        misses += 1
+        rows.append((name, f"reaches {len(tile_pins)} tile pins through {len(iterms)} cells"))
+        continue
+    buffered += 1
+    tile_name = f"{tile_pins[0].getInst().getName()}/{tile_pins[0].getMTerm().getName()}"
+    tile_layer, tile_y = iterm_shape(tile_pins[0])
+    port_layer, port_y = bterm_shape(term)
+    offset = abs(tile_y - port_y)
+    if tile_layer != edge_layer or port_layer != edge_layer or offset > 0.0005:
+        misses += 1
+        rows.append((name, f"{tile_name} {tile_layer} {tile_y:.3f}", f"{name} {port_layer} {port_y:.3f}", f"{offset:.3f}"))
+print(f"check_alignment: {buffered} readout ports compared with their tile pins through a port buffer")
+
 os.makedirs(os.path.dirname(report), exist_ok=True)
 with open(report, "w") as out:
-    out.write(f"nets {checked}\nmisaligned {misses}\nunused {unused}\n")
+    out.write(f"nets {checked}\nbuffered ports {buffered}\nmisaligned {misses}\nunused {unused}\n")
     for row in rows:
         out.write(" | ".join(str(field) for field in row) + "\n")
 print(f"check_alignment: {checked} straight nets, {misses} misaligned, {unused} tile edge outputs unused")

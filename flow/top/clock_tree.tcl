@@ -110,9 +110,14 @@ dict for {name pins} $sram_groups {
 # Legalize the tree buffers
 detailed_placement
 
+# Balance the gated branches and the tiles against the register tree (flow/top/clock_balance.tcl)
+source flow/top/clock_balance.tcl
+set ::clock_tree_built 1
+read_constraints
+balance_clock $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_BALANCE_TOLERANCE)
+
 # Read the constraints again against the tree
 # The port budgets count from the mean register arrival, which exists only now.
-set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 3

@@ -5,4 +5,13 @@ rename repair_timing common_repair_timing
 proc repair_timing {args} {
   common_repair_timing {*}$args -skip_buffer_removal
 }
+# The readout ports get their buffers (flow/top/port_buffers.tcl) ahead of the common port buffering,
+# which leaves their nets alone, since they are kept from repair.
+source flow/top/port_buffers.tcl
+rename buffer_ports common_buffer_ports
+proc buffer_ports {args} {
+  insert_readout_buffers $::env(PORT_BUFFER_CELL)
+  estimate_parasitics -placement
+  common_buffer_ports {*}$args
+}
 source flow/common/detail_place.tcl

@@ -65,6 +65,14 @@ rename repair_timing eco_repair_timing
 proc repair_timing {args} {
   if {[lsearch -exact $args -setup] >= 0 && ![info exists ::eco_design_repaired]} {
     set ::eco_design_repaired 1
+    # The weakest buffer stays out of repair, as after the tree: in run O this ECO's repair_design buffered
+    # long nets with sg13g2_buf_1 (wire27509 and others), which drove up to 382 fF against 300 once routed.
+    set_dont_use sg13g2_buf_1
+    # The clock balance runs again on the extracted wires (flow/top/clock_balance.tcl), ahead of the repairs.
+    if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
+      source flow/top/clock_balance.tcl
+      balance_clock $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_BALANCE_TOLERANCE) 0
+    }
     # A second ECO can repair to a transition under the kit's limits, set for this repair alone: after the
     # first ECO of run N the paths that missed setup ran through cells that drove 250 fF at slews of 1.1
     # to 1.7 ns (an sg13g2_mux2_1, an sg13g2_buf_1, an sg13g2_o21ai_1), within the limits of 2.5 ns.

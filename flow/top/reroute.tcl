@@ -7,6 +7,11 @@ source flow/common/open.tcl
 set reports $::env(REPORT_DIR)
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
+# Keep the weakest buffer out of repair, as after the tree (flow/top/clock_tree.tcl): in run O the second
+# ECO's repair_design buffered long nets with sg13g2_buf_1 (wire27509 and others), which drove up to 382 fF
+# against 300 once routed, and the worst setup path ran through two of them at slews of 1.2 ns.
+set_dont_use sg13g2_buf_1
+
 global_route -congestion_iterations 50 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -89,6 +89,8 @@ TOP_PLACE_TIMING_DRIVEN := 1
 # in up to this many rows on each side of the lower SRAM row.
 export TOP_FEEDTHROUGH_CELL := sg13g2_buf_4
 export TOP_FEEDTHROUGH_ROWS := 6
+# Each readout port gets this buffer beside its tile pin (flow/top/port_buffers.tcl).
+TOP_PORT_BUFFER_CELL := sg13g2_buf_2
 # The tree reaches each clock gate before the flops behind it, by the gate's own delay and its subtree.
 # Placement and its repair time the gates that much early, with the tile's figure for the same gate cell.
 export TOP_GATE_LATENCY := -0.60
@@ -115,6 +117,14 @@ export TOP_CTS_BUF_DISTANCE := 300
 export TOP_CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export TOP_CTS_ROOT_BUFFER := sg13g2_buf_16
 export TOP_CTS_SETUP_MARGIN := 0.3
+# After the tree, gated branches and tiles that arrive early against the median of the ungated
+# registers get a chain of these buffers ahead of their clock pin (flow/top/clock_balance.tcl), one for
+# each CLOCK_BALANCE_STEP (ns) of the difference, where it exceeds the tolerance. The derate is the
+# SDC's late derate, which the arrivals carry and the tile's Liberty insertion delay does not.
+TOP_CLOCK_BALANCE_CELL := sg13g2_buf_2
+TOP_CLOCK_BALANCE_TOLERANCE := 0.08
+TOP_CLOCK_BALANCE_STEP := 0.10
+TOP_CLOCK_BALANCE_DERATE := 1.05
 export TOP_HOLD_MARGIN := 0.03
 export TOP_HOLD_FINE_RANGE := 0.25
 export TOP_HOLD_COARSE_CELLS := sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1

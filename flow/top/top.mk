@@ -2,14 +2,15 @@
 
 include $(ROOT)/flow/top/settings.mk
 
-.PHONY: top top-synth top-floorplan top-pins top-pdn top-place top-congestion top-check top-early top-cts \
+.PHONY: top-script top top-synth top-floorplan top-pins top-pdn top-place top-congestion top-check top-early top-cts \
   top-global-route top-route top-final top-views top-signoff clean-top
 
-$(TOP_BUILD)/%: LEVEL_ENV = DESIGN_NAME=$(TOP) BUILD_DIR=$(TOP_BUILD) REPORT_DIR=$(TOP_BUILD)/reports \
+TOP_LEVEL_ENV = DESIGN_NAME=$(TOP) BUILD_DIR=$(TOP_BUILD) REPORT_DIR=$(TOP_BUILD)/reports \
   FLOW_SDC=$(TOP_FUNC_SDC) SIGNAL_LAYERS=$(TOP_MIN_ROUTING_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
   LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
   MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_MACRO_LIBS_FAST)" ROUTING_SETUP=flow/top/routing_setup.tcl \
   GATE_CLOCK_LATENCY=$(TOP_GATE_LATENCY)
+$(TOP_BUILD)/%: LEVEL_ENV = $(TOP_LEVEL_ENV)
 
 top: top-place top-check
 
@@ -114,10 +115,10 @@ $(TOP_BUILD)/8_3_ties.odb: $(TOP_BUILD)/8_2_scan_stitch.odb $(TOP_BUILD)/8_3_tie
 	$(call run_python,flow/common/tie_share.py)
 
 $(TOP_BUILD)/8_place.md5: FORCE
-	$(call stamp,flow/common/open.tcl flow/common/detail_place.tcl flow/top/detail_place.tcl $(TOP_FUNC_SDC),\
-	  $(call values,TOP_FREE_PORTS TOP_GATE_LATENCY))
+	$(call stamp,flow/common/open.tcl flow/common/detail_place.tcl flow/top/detail_place.tcl flow/top/port_buffers.tcl \
+	  $(TOP_FUNC_SDC),$(call values,TOP_FREE_PORTS TOP_GATE_LATENCY TOP_PORT_BUFFER_CELL))
 
-$(TOP_BUILD)/8_place.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)"
+$(TOP_BUILD)/8_place.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" PORT_BUFFER_CELL=$(TOP_PORT_BUFFER_CELL)
 $(TOP_BUILD)/8_place.odb: $(TOP_BUILD)/8_3_ties.odb $(TOP_BUILD)/8_place.md5
 	$(call run_openroad,flow/top/detail_place.tcl)
 
@@ -176,15 +177,18 @@ TOP_CORNER_REPORTS = $(foreach corner,slow fast,$(TOP_BUILD)/reports/$(1)_$(corn
 top-cts: $(TOP_BUILD)/9_cts.odb $(call TOP_CORNER_REPORTS,9_cts)
 
 $(TOP_BUILD)/9_cts.md5: FORCE $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
-	$(call stamp,flow/common/open.tcl flow/top/clock_tree.tcl $(TOP_FUNC_SDC) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST),\
-	  $(call values,TOP_FREE_PORTS TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_BUF_DISTANCE TOP_CTS_BUFFERS \
-	    TOP_CTS_ROOT_BUFFER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS))
+	$(call stamp,flow/common/open.tcl flow/top/clock_tree.tcl flow/top/clock_balance.tcl $(TOP_FUNC_SDC) $(TOP_TILE_LIB_SLOW) \
+	  $(TOP_TILE_LIB_FAST),$(call values,TOP_FREE_PORTS TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_BUF_DISTANCE \
+	    TOP_CTS_BUFFERS TOP_CTS_ROOT_BUFFER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS \
+	    TOP_CLOCK_BALANCE_CELL TOP_CLOCK_BALANCE_TOLERANCE TOP_CLOCK_BALANCE_STEP TOP_CLOCK_BALANCE_DERATE))
 
 $(TOP_BUILD)/9_cts.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" \
   CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) \
   CTS_BUF_DISTANCE=$(TOP_CTS_BUF_DISTANCE) CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
   SETUP_MARGIN=$(TOP_CTS_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-  HOLD_FINE_RANGE=$(TOP_HOLD_FINE_RANGE) HOLD_COARSE_CELLS="$(TOP_HOLD_COARSE_CELLS)"
+  HOLD_FINE_RANGE=$(TOP_HOLD_FINE_RANGE) HOLD_COARSE_CELLS="$(TOP_HOLD_COARSE_CELLS)" \
+  CLOCK_BALANCE_CELL=$(TOP_CLOCK_BALANCE_CELL) CLOCK_BALANCE_TOLERANCE=$(TOP_CLOCK_BALANCE_TOLERANCE) \
+  CLOCK_BALANCE_STEP=$(TOP_CLOCK_BALANCE_STEP) CLOCK_BALANCE_DERATE=$(TOP_CLOCK_BALANCE_DERATE)
 $(TOP_BUILD)/9_cts.odb: $(TOP_BUILD)/8_place.odb $(TOP_BUILD)/9_cts.md5
 	$(call run_openroad,flow/top/clock_tree.tcl)
 
@@ -244,11 +248,14 @@ $(TOP_BUILD)/12_route.odb: $(TOP_BUILD)/11_2_reroute.odb $(TOP_BUILD)/12_route.m
 # The stage times the detailed route on extracted wires, resizes for setup and adds delay cells for hold
 # among locked cells, and routes globally again; the next stage details that route.
 $(TOP_BUILD)/12_1_eco.md5: FORCE
-	$(call stamp,flow/common/open.tcl flow/top/eco_timing.tcl flow/common/eco_timing.tcl flow/common/extract.tcl \
+	$(call stamp,flow/common/open.tcl flow/top/eco_timing.tcl flow/top/clock_balance.tcl flow/common/eco_timing.tcl flow/common/extract.tcl \
 	  flow/common/scale_spef.py flow/top/routing_setup.tcl,$(call values,RCX_CAP_SCALE TOP_FREE_PORTS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS \
-	    TOP_ECO_SETUP_FLOOR TOP_ECO_HOLD_CELL TOP_ECO_CLOCK_LEAF_REACH))
+	    TOP_ECO_SETUP_FLOOR TOP_ECO_HOLD_CELL TOP_ECO_CLOCK_LEAF_REACH \
+	    TOP_CLOCK_BALANCE_CELL TOP_CLOCK_BALANCE_TOLERANCE TOP_CLOCK_BALANCE_STEP TOP_CLOCK_BALANCE_DERATE))
 
 $(TOP_BUILD)/12_1_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
+  ECO_CLOCK_BALANCE=1 CLOCK_BALANCE_CELL=$(TOP_CLOCK_BALANCE_CELL) CLOCK_BALANCE_TOLERANCE=$(TOP_CLOCK_BALANCE_TOLERANCE) \
+  CLOCK_BALANCE_STEP=$(TOP_CLOCK_BALANCE_STEP) CLOCK_BALANCE_DERATE=$(TOP_CLOCK_BALANCE_DERATE) \
   SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_FINE_RANGE=$(TOP_HOLD_FINE_RANGE) \
   ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_CLOCK_LEAF_REACH=$(TOP_ECO_CLOCK_LEAF_REACH) \
   MACRO_LIBS_SLOW="$(TOP_FINAL_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_FINAL_MACRO_LIBS_FAST)" \
@@ -270,12 +277,15 @@ $(TOP_BUILD)/12_2_route.odb: $(TOP_BUILD)/12_1_eco.odb $(TOP_BUILD)/12_2_route.m
 # Second timing ECO
 # It repeats the ECO on the ECO's route, with slew repaired to TOP_ECO2_MAX_TRANSITION first.
 $(TOP_BUILD)/12_3_eco.md5: FORCE
-	$(call stamp,flow/common/open.tcl flow/top/eco_timing.tcl flow/common/eco_timing.tcl flow/common/extract.tcl \
+	$(call stamp,flow/common/open.tcl flow/top/eco_timing.tcl flow/top/clock_balance.tcl flow/common/eco_timing.tcl flow/common/extract.tcl \
 	  flow/common/scale_spef.py flow/top/routing_setup.tcl,$(call values,RCX_CAP_SCALE TOP_FREE_PORTS TOP_ECO_SETUP_MARGIN \
 	    TOP_ECO_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS TOP_ECO_SETUP_FLOOR TOP_ECO_HOLD_CELL \
-	    TOP_ECO_CLOCK_LEAF_REACH TOP_ECO2_MAX_TRANSITION))
+	    TOP_ECO_CLOCK_LEAF_REACH \
+	    TOP_CLOCK_BALANCE_CELL TOP_CLOCK_BALANCE_TOLERANCE TOP_CLOCK_BALANCE_STEP TOP_CLOCK_BALANCE_DERATE TOP_ECO2_MAX_TRANSITION))
 
 $(TOP_BUILD)/12_3_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" CLOCK_TREE_BUILT=1 \
+  ECO_CLOCK_BALANCE=1 CLOCK_BALANCE_CELL=$(TOP_CLOCK_BALANCE_CELL) CLOCK_BALANCE_TOLERANCE=$(TOP_CLOCK_BALANCE_TOLERANCE) \
+  CLOCK_BALANCE_STEP=$(TOP_CLOCK_BALANCE_STEP) CLOCK_BALANCE_DERATE=$(TOP_CLOCK_BALANCE_DERATE) \
   SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_FINE_RANGE=$(TOP_HOLD_FINE_RANGE) \
   ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_CLOCK_LEAF_REACH=$(TOP_ECO_CLOCK_LEAF_REACH) \
   MACRO_LIBS_SLOW="$(TOP_FINAL_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_FINAL_MACRO_LIBS_FAST)" \
@@ -332,3 +342,11 @@ $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb $(ROOT)/flo
 # Sign-off of the routed top
 top-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/$(TOP).gds
 	cd $(ROOT) && signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+
+# Analysis session
+# Runs SCRIPT on a stage of the top, with the top's settings and the tile's final views:
+#   make -f flow/Makefile top-script STAGE=final SCRIPT=/path/to/script.tcl
+top-script:
+	cd $(ROOT) && STAGE_INPUT=$(TOP_BUILD)/$(STAGE).odb $(TOP_LEVEL_ENV) \
+	  $(TOP_FINAL_LIBS_ENV) CLOCK_TREE_BUILT=1 CORNERS="$(or $(SCRIPT_CORNERS),slow)" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(SCRIPT)
