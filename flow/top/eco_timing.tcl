@@ -76,15 +76,19 @@ proc repair_timing {args} {
     # A second ECO can repair to a transition under the kit's limits, set for this repair alone: after the
     # first ECO of run N the paths that missed setup ran through cells that drove 250 fF at slews of 1.1
     # to 1.7 ns (an sg13g2_mux2_1, an sg13g2_buf_1, an sg13g2_o21ai_1), within the limits of 2.5 ns.
+    # The repair keeps a margin under each limit, because the new route lengthens nets: in run O the
+    # SRAM outputs drove 83 to 96 fF against their 64 fF, and an SRAM data input saw 0.712 ns against
+    # 0.595 ns, once the design was routed again after the ECO.
+    set margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 0}]
     if {[info exists ::env(ECO_MAX_TRANSITION)] && $::env(ECO_MAX_TRANSITION) ne ""} {
       set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
-      repair_design
+      repair_design -slew_margin $margin -cap_margin $margin
       set_max_transition 100 [current_design]
       puts "eco: slew repaired to $::env(ECO_MAX_TRANSITION) ns, capacitance and fanout to their limits"
     } else {
-      repair_design
+      repair_design -slew_margin $margin -cap_margin $margin
     }
-    puts "eco: slew, capacitance and fanout repaired"
+    puts "eco: slew, capacitance and fanout repaired with a margin of $margin%"
     eco_move_clock_leaves
   }
   eco_repair_timing {*}$args

@@ -64,6 +64,24 @@ foreach net [$block getNets] {
 }
 puts "prepare: non-default rules taken off $ruled nets"
 
+# Free the port side of the readout port buffers
+# The wire from a readout port to its buffer (flow/top/port_buffers.tcl) runs about 200 um along the row
+# ends, and antenna repair must be able to put a diode on it: with the net kept from repair, the global
+# route stage stopped on readout_in[43] (ODB-0373). The buffer's short net to the tile pin stays kept.
+set freed 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {![string match readout_* [$term getName]] || $net eq "NULL" || ![$net isDoNotTouch]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match port_* [[[lindex $iterms 0] getInst] getName]]} {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+puts "prepare: $freed readout port nets freed for antenna repair"
+
 # Connect and legalize the new cells
 global_connect
 detailed_placement

@@ -155,8 +155,14 @@ export TOP_ECO_SETUP_FLOOR := 0.50
 export TOP_ECO_HOLD_CELL := sg13g2_dlygate4sd1_1
 # A clock leaf buffer whose farthest sink lies further than this (um) is moved to its sinks.
 export TOP_ECO_CLOCK_LEAF_REACH := 250
+# Both ECOs repair slew and capacitance to this share (%) under each limit, for the longer nets of the
+# new route.
+TOP_ECO_DESIGN_MARGIN := 25
 # The second ECO (12_3_eco) repairs slew to this transition (ns) first.
 TOP_ECO2_MAX_TRANSITION := 1.0
+# The second ECO repairs hold to a wider margin than the first: run O's, at 0.03 ns, left -0.011 ns at the
+# slow corner and -0.023 ns at the fast corner once routed again.
+TOP_ECO2_HOLD_MARGIN := 0.06
 
 # Hand-off views
 TOP_ROUTED_IMAGE ?= $(ROOT)/runs/$(TOP)_routed.png
