@@ -45,7 +45,12 @@ proc eco_move_clock_leaves {} {
         set leaf 0
         break
       }
-      lassign [$inst getLocation] x y
+      # The sink's pin, not its instance's origin: a tile's origin lies at its far corner, and run Q's first
+      # ECO moved the buffer ahead of tile 0's clock pin 930 um away from the pin
+      lassign [$sink getAvgXY] found x y
+      if {!$found} {
+        lassign [$inst getLocation] x y
+      }
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       set reach [expr {max($reach, abs($x - $bx) + abs($y - $by))}]
@@ -71,6 +76,12 @@ proc repair_timing {args} {
     # The clock balance runs again on the extracted wires (flow/top/clock_balance.tcl), ahead of the repairs.
     if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
       source flow/top/clock_balance.tcl
+      # The tree stage named its chain cells clock_balance_N, so each ECO puts its stage in the names of its
+      # own: with the same names, dbInst_create returned NULL and the first ECO of run Q stopped.
+      rename cb_insert_chain cb_insert_chain_named
+      proc cb_insert_chain {iterm count cell prefix} {
+        cb_insert_chain_named $iterm $count $cell ${prefix}_[file rootname [file tail $::env(STAGE_OUTPUT)]]
+      }
       balance_clock $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_BALANCE_TOLERANCE) 0
     }
     # A second ECO can repair to a transition under the kit's limits, set for this repair alone: after the
