@@ -93,7 +93,8 @@ The targets of the top-level ``Makefile`` are these.
      - regenerates the bench cases from the reference model
    * - ``top``
      - the top through placement and its checks. The later stages
-       (``top-cts`` to ``top-final``) exist but have not completed a run.
+       (``top-cts`` to ``top-views``) take it to GDS; ``runs/runs.rst``
+       lists the runs.
    * - ``views``
      - the tile's LEF and Liberty views
    * - ``signoff``
@@ -109,8 +110,10 @@ The targets of the top-level ``Makefile`` are these.
 ``tile-route``, ``tile-final``, ``tile-gds``, ``tile-views``, ``tile-check``,
 ``tile-early``, ``tile-signoff``) and each top stage (``top-synth``,
 ``top-floorplan``, ``top-pins``, ``top-pdn``, ``top-place``,
-``top-congestion``, ``top-check``, ``top-early``). The top has no clock tree,
-routing or GDS stage yet.
+``top-congestion``, ``top-check``, ``top-early``, ``top-cts``,
+``top-global-route``, ``top-route``, ``top-final``, ``top-views``,
+``top-signoff``), and ``top-script`` runs an analysis script of your own on a
+stage of the top (``STAGE=final SCRIPT=file.tcl``).
 
 The SDC files source the installed sign-off tool's ``sdc.tcl`` for the
 ``at_mean_arrival`` helper, which sets every port budget against the mean
@@ -172,7 +175,9 @@ Pin plan
      - clock tree, reset and test control
 
 The readout pins lie on the tracks of the tiles' own pins, so your readout
-wires should meet them straight on Metal3.
+wires should meet them straight on Metal3. Inside, each readout port has its
+own ``sg13g2_buf_2`` beside the tile's edge (``flow/top/port_buffers.tcl``),
+about 200 um from the block's edge, and the tile pin sits on the same track.
 
 Port budgets
 ------------

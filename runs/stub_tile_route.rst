@@ -412,6 +412,24 @@ sign-off                       not run     slack pass, slack pass, PASS
                                            pins        pins
 =============================  ==========  ==========  ==========  ==========
 
+Run C: a clean rebuild of run R
+-------------------------------
+
+Run R reused ``9_1_eco`` and ``9_2_route`` through ``make -o`` after
+``flow/common/eco_timing.tcl`` gained a switch that the tile's first ECO
+leaves off. Run C rebuilt the tile from an empty folder, from synthesis to
+``10_final``, at commit d76cb0f, whose tile flow, RTL and constraints are
+those of run R's commit 31954c9 (only ``flow/common/README.rst`` differs),
+with 4 threads for the stages and 8 for detailed routing, as run R (``make -f flow/Makefile
+TILE_BUILD=build/stub_tile_c tile-final``, 1 h 25 min beside a top run). Its
+final DEF is the same file as run R's::
+
+   56310125442a1239c9295a5c5cf64e82  build/stub_tile/10_final.def
+   56310125442a1239c9295a5c5cf64e82  build/stub_tile_c/10_final.def
+
+so run R's sign-off stands for the committed flow. The GDS, views and
+sign-off were not run again on run C.
+
 Not checked
 -----------
 

@@ -297,8 +297,12 @@ $(TOP_BUILD)/12_3_eco.odb: $(TOP_BUILD)/12_2_route.odb $(TOP_BUILD)/12_3_eco.md5
 $(TOP_BUILD)/12_4_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS)
 $(TOP_BUILD)/12_4_route.odb: private THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/12_4_route.odb: $(TOP_BUILD)/12_3_eco.odb $(TOP_BUILD)/12_2_route.md5
-	$(call run_openroad,flow/common/detail_route.tcl)
+$(TOP_BUILD)/12_4_route.odb: $(TOP_BUILD)/12_3_eco.odb $(TOP_BUILD)/12_4_route.md5
+	$(call run_openroad,flow/top/eco_route.tcl)
+
+$(TOP_BUILD)/12_4_route.md5: FORCE
+	$(call stamp,flow/common/open.tcl flow/common/detail_route.tcl flow/top/eco_route.tcl,\
+	  $(call values,TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_ECO_ANTENNA_ROUNDS ANTENNA_CELL))
 
 # Fill and final database
 top-final: $(TOP_BUILD)/final.odb $(call TOP_CORNER_REPORTS,final) $(TOP_ROUTED_IMAGE)
