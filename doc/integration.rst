@@ -217,8 +217,11 @@ Clock, reset and test mode
 Drive ``clk`` with the core clock and nothing else. Do not gate or divide it
 in front of the block, because the block gates its own registers. The block
 balances its tree with the tiles' insertion delay, and its skew limit of
-0.6 ns covers the paths between tiles. The top's clock tree has not been
-built yet, so the block's insertion delay is not known.
+0.6 ns covers the paths between tiles. In top run Q the mean clock arrival at
+the block's registers, which the port budgets count from, is 3.66 ns at the
+slow corner, 2.30 ns at the typical and 1.55 ns at the fast corner (sign-off's
+figures), and the registers of both levels arrive within 0.522 ns of each
+other at the slow corner.
 
 ``rst_n`` may be asserted at any time, asynchronously. Hold it low for at
 least four cycles with ``clk`` running, because the two-flop synchronizer and

@@ -159,3 +159,29 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router)
      - not recorded
      - ``stub_finder_route.rst``
+   * - top run Q: clock balance of the gates and tiles, readout port
+       buffers, no ``sg13g2_buf_1`` in repair after the tree, ECO margins
+     - ``stub_finder``
+     - 29c21c6 (RTL), 7d81c31 (flow)
+     - GDS and full sign-off (``SIGNOFF FAIL``: antenna; open: slack,
+       electrical, goals)
+     - -0.382 (clock tree), -0.246 (global route), -1.571 (first ECO input),
+       -0.397 (second ECO input), -0.436 (final, scaled extraction and
+       sign-off)
+     - -1.19 (sign-off, 7 endpoints)
+     - -0.037 slow, -0.038 fast (sign-off)
+     - 0 (30.21% at global route)
+     - 0 (router and sign-off DRC)
+     - 706,774 (sign-off)
+     - ``stub_finder_route.rst``
+   * - tile run C: clean rebuild of run R
+     - ``stub_tile``
+     - f490308 (RTL), d76cb0f (flow, tile files as in 31954c9)
+     - final database
+     - as run R (same final DEF)
+     - as run R
+     - as run R
+     - 0
+     - 0 (router)
+     - as run R
+     - ``stub_tile_route.rst``

@@ -548,6 +548,122 @@ report) were still over, so the top keeps run O and the switch stays off
 for the top. The global route's estimate and the extracted route still
 differ on these long nets.
 
+Run Q: clock balance, readout port buffers, no ``sg13g2_buf_1`` in repair
+--------------------------------------------------------------------------
+
+Diagnosis on run O. An analysis session (``make -f flow/Makefile top-script
+STAGE=final``) read run O's final database with its slow-corner SPEF and
+listed the clock arrival at every register, grouped by the clock gate that it
+hangs on. The tree builder had put the 163 clock gates on its macro tree with
+the four tiles (``CTS-0011 Clock net "clk" for macros has 167 sinks``) and
+balanced them there as sinks without insertion delay, while the register tree
+ran behind 16 ``sg13g2_buf_16`` delay buffers (1.7 ns) that match the tiles'
+insertion delay. Mean of early and late arrival, slow corner:
+
+=====================================  ==========================
+run O, final                           clock arrival (ns)
+=====================================  ==========================
+ungated top registers (2,572)          3.493 to 4.001, median 3.652
+gated top registers (2,964)            2.892 to 3.855
+sorter queue and output gates          2.945 to 3.104 (8 gates)
+tile registers (flat timing)           3.197 to 3.636
+=====================================  ==========================
+
+The worst setup path of run O's sign-off ends on a lane writer's slot gate
+clocked at 2.67 ns, launched by ``inner_data[94]`` at 3.89 ns, through two
+``sg13g2_buf_1`` repeaters (``wire27462``, ``wire27420``) that drive 225 and
+230 fF at 1.16 and 1.18 ns of slew. The repeaters over 300 fF at sign-off are
+all ``sg13g2_buf_1`` that the second ECO's ``repair_design`` put on long nets.
+
+Fixes, all in one run (commits d76cb0f, ba1d642, 274d793):
+
+- ``flow/top/clock_balance.tcl``: after the tree, each clock gate whose
+  registers arrive more than 0.08 ns before the median of the ungated
+  registers, and each tile whose insertion delay's middle (the view's
+  ``min_clock_tree_path`` and ``max_clock_tree_path``) falls that early, gets
+  a chain of ``sg13g2_buf_2`` ahead of its clock pin, one buffer for each
+  0.1 ns, measured again in up to three rounds. The same pass runs in both
+  ECOs on the extracted route, because routed clock wires move the branches
+  against each other;
+- ``flow/top/port_buffers.tcl``: a ``sg13g2_buf_2`` for each of the 192
+  readout ports beside its tile pin, on the pin's track; the alignment check
+  follows each port through its buffer, and failed on a copy with one port
+  moved by 0.42 um;
+- ``set_dont_use sg13g2_buf_1`` in global route, reroute and both ECOs;
+- both ECOs repair slew and capacitance 25% under the limits, and the second
+  repairs hold to 0.06 ns;
+- route preparation frees the port side of the readout nets, since the
+  global route stopped with ``[ERROR ODB-0373] Attempt to connect iterm to
+  dont_touch net readout_in[43]`` when antenna repair wanted a diode there.
+
+Two faults of the new code showed in this run and were fixed before its
+final ECOs: the first ECO stopped on ``invalid command name "NULL"``, since
+its chain cells took names that the tree stage had used, and once renamed the
+ECO's clock leaf move put the buffer ahead of tile 0's clock pin 930 um
+away, at the middle of its sinks' origins (a tile's origin is its far
+corner), so that tile 0's registers arrived 0.69 ns late at the next
+extraction. The leaf move now uses the sinks' pins, and the ECOs were run
+again from ``12_1_eco``.
+
+Clock balance, as each stage measured it (late arrival, slow corner, ns):
+
+=====================  =======  =========  ===================  ==================
+stage                  target   buffers    gated branches       tiles' middle
+                                added      after                after
+=====================  =======  =========  ===================  ==================
+tree (estimate)        3.575    115        3.498 to 3.847       3.601 to 3.657
+first ECO (extracted)  3.824    140        3.745 to 4.083       3.801 to 3.877
+second ECO (extracted) 3.855    82         3.775 to 4.132       3.818 to 3.852
+=====================  =======  =========  ===================  ==================
+
+``signoff run signoff/stub_finder.toml -j 14 --out build/signoff/stub_finder
+--record`` on run Q (58 min)::
+
+   FAIL  antenna      0 of 1 items passed, 53 s
+           fail nets: 3 nets break an antenna rule: readout_in[14] on Metal3 at port_readout_in_14/A (ratio 215.10, at most 200.00), readout_in[9] on Metal3 at port_readout_in_9/A (ratio 207.61, at most 200.00), stub_ram_write_data[19] on Metal2 at hold26446/A (ratio 247.84, at most 200.00)
+   OPEN  electrical   15 of 19 items passed, 80 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_inner_ram2.u_macro/A_ADDR[3] 0.6181 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_outer_ram2.u_macro/B_DOUT[19] 68.12 fF (at most 64)
+   OPEN  slack        34 of 42 items passed, 84 s
+           fail setup/func/slow_1p08V_125C: -0.43596 ns (at least 0), u_stub_ram0.u_macro/A_DOUT[0] to u_stub_ram0.u_macro/A_ADDR[0]; 7 of 12561 endpoints miss, by 1.191 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.038309 ns (at least 0), u_control.u_config.g_walk[6].inner_entry[7]$_DFF_PN0_/Q to u_control.u_config.g_walk[1].inner_entry[8]$_DFF_PN0_/SCD; 7 of 12560 endpoints miss, by 0.1051 ns in all
+           fail removal/shift/fast_1p32V_m40C: -0.007485 ns (at least 0), rst_n to u_reset_sync.meta_n$_DFF_PN0_/RESET_B; 2 of 1610 endpoints miss, by 0.008234 ns in all
+   PASS  drc          3 of 3 items passed, 3446 s
+   SIGNOFF FAIL stub_finder (not signed off): 26 passed; failed: antenna; open: slack, electrical, goals; not applicable: frozen, rebuilt, faults, record
+
+The antenna check failed because its three nets were not on the pending
+list when the run began; they are listed now. Port buffers, which failed on
+192 readout ports in run O, pass.
+
+=====================================  ==================  ==================
+sign-off                               run O               run Q
+=====================================  ==================  ==================
+setup, slow (ns)                       -0.612 (72          -0.436 (7
+                                       endpoints, TNS      endpoints, TNS
+                                       -12.4)              -1.19)
+hold, worst corner (ns)                -0.023 (fast)       -0.038 (fast)
+reset removal, shift mode (ns)         -0.063 (slow)       -0.0075 (fast)
+pins over slew / capacitance, slow     3 / 41              1 / 1
+ports without a buffer                 192                 0
+nets over the antenna ratio            0                   3
+power (mW)                             146.2               148.4
+=====================================  ==================  ==================
+
+The project's own checks on tile run R and top run Q (``make
+own-checks``): flat timing passes all 39 boundary groups at both corners in
+both modes, where run O failed the configuration inputs of tiles 2 and 3 by
+up to 1.088 ns, and fails on the top's own paths (setup -0.440 ns, hold
+-0.094 ns at the slow corner). Clock skew: the spread over all 20,994 clock
+pins is 0.522 ns at the slow corner (run O: 1.110 ns) and 0.263 ns at the
+fast corner; the top's registers arrive from 3.468 to 3.990 ns and the
+tiles' from 3.576 to 3.968 ns. The check still fails on 4 boundary groups at
+the slow corner, the configuration paths from feeder 0's registers at the
+west end into the tiles' configuration clock gates (-0.736 to -0.787 ns),
+and in the shift mode on 2 more, the reset paths into tiles 2 and 3 (-0.614
+and -0.620 ns). Scan shift, the four-state check and the floorplan check
+pass. Run Q's chain report is run O's, whose placement stages run Q took
+over unchanged.
+
 Stream-out
 ----------
 
@@ -564,21 +680,15 @@ single-port SRAM's GDS, it stopped as it should::
 Not done
 --------
 
-Run L left the top's hold unrepaired after the tree; runs N and O repair it
-in the ECOs. Placement still does not keep the cells of a net on one side of
-an SRAM row; the feedthrough buffers make such nets visible to the repairs
-instead. The clock leaf moves of the ECO were not balanced against the
-tiles' insertion delay again.
+The clock balance only adds delay: the register tree's late branches at the
+west end (feeder 0 and writer 0, up to 3.99 ns) were not moved earlier, and
+they launch the configuration paths whose skew into the tiles' clock gates
+still fails. Each extraction moved the branches again, so the balance ran
+in every repairing stage; a balance on the final route, as a last ECO, was
+not run. The last violations of run Q (setup -0.436 ns, hold -0.038 ns, one
+slew pin, one capacitance pin, three antenna nets) were not mended by an ECO
+on the routed database for want of time in this session.
 
-The ECOs still route the whole top again, and run N's final read 0.45 ns
-worse than the ECO's own estimate. The lane writers' slot clock gates are
-reached by the clock before the flops that launch into them; no useful skew
-was tried. The top's clock tree was not changed, so the skew between the
-top's registers and the tiles' stays above 0.6 ns at the slow corner.
-
-The configuration address into tiles 2 and 3 (flat timing -1.088 ns) comes
-from one register of feeder 0 at the west end, clocked at 4.14 ns, and runs
-about 3 mm east through an ``sg13g2_buf_4`` and an ``sg13g2_buf_1`` repeater
-that drives 312 fF at 1.97 ns of slew, into a tile clock gate's enable
-clocked at 2.5 ns less its own subtree. Neither a copy of the register for
-the far tiles nor stronger repeaters were tried.
+The ECOs still route the whole top again. Placement still does not keep the
+cells of a net on one side of an SRAM row; the feedthrough buffers make such
+nets visible to the repairs instead.
