@@ -632,7 +632,9 @@ second ECO (extracted) 3.855    82         3.775 to 4.132       3.818 to 3.852
    SIGNOFF FAIL stub_finder (not signed off): 26 passed; failed: antenna; open: slack, electrical, goals; not applicable: frozen, rebuilt, faults, record
 
 The antenna check failed because its three nets were not on the pending
-list when the run began; they are listed now. Port buffers, which failed on
+list when the run began; they are listed now, and ``signoff run
+signoff/stub_finder.toml --only antenna --out build/signoff_antenna_q`` then
+ended in ``OPEN  antenna`` and ``SIGNOFF PARTIAL``. Port buffers, which failed on
 192 readout ports in run O, pass.
 
 =====================================  ==================  ==================

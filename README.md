@@ -25,7 +25,8 @@ folder, wrote the same final DEF. The whole design is **not signed off**:
 the top (run Q) ends in `SIGNOFF FAIL stub_finder` (26 passed; failed:
 antenna; open: slack, electrical, goals). The antenna check failed on 3 nets
 that were not yet on the pending list when the run started; they are listed
-in `signoff/pending` now, with every other check that the top fails. Both
+in `signoff/pending` now, with every other check that the top fails, and
+the antenna check run again alone (`--only antenna`) reads them as open. Both
 levels are routed to GDS at full size, and both have a full `signoff` run on
 record (figures in `runs/signoff.csv`). The top's open items are setup on 7
 endpoints (worst -0.436 ns), hold on 1 to 7 endpoints (-0.038 ns), reset
