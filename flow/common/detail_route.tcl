@@ -1,5 +1,8 @@
 # Detailed route
-source flow/common/open.tcl
+# A stage that has edited the routed design in its own session (flow/top/eco_closing.tcl) routes it there.
+if {![info exists ::eco_session]} {
+  source flow/common/open.tcl
+}
 set reports $::env(REPORT_DIR)
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 

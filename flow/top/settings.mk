@@ -139,10 +139,10 @@ export TOP_ANTENNA_ROUNDS := 2
 export TOP_ECO_ANTENNA_ROUNDS := 3
 
 # Timing ECO
-# The routed database that fill starts from: 12_route, 12_2_route behind the timing ECO, or 12_4_route
-# behind the second ECO. Run O's second ECO took the final setup from -0.774 to -0.612 ns (TNS -30.2 to
-# -12.6) and hold from -0.086 to -0.007 ns at the slow corner.
-TOP_ROUTED_STAGE := 12_4_route
+# The routed database that fill starts from: 12_route, 12_2_route behind the timing ECO, 12_4_route
+# behind the second ECO, or 12_5_eco behind the closing ECO. Run O's second ECO took the final setup from
+# -0.774 to -0.612 ns (TNS -30.2 to -12.6) and hold from -0.086 to -0.007 ns at the slow corner.
+TOP_ROUTED_STAGE := 12_5_eco
 export TOP_ECO_SETUP_MARGIN := 0.20
 # In run L, with a margin of 0.10 ns, the ECO added 2,026 delay cells for the -0.288 ns (TNS -24.8) that
 # it read, legalization moved cells 74,854 um, and the new global route ended with 2,032 overflows around
@@ -163,6 +163,37 @@ TOP_ECO2_MAX_TRANSITION := 1.0
 # The second ECO repairs hold to a wider margin than the first: run O's, at 0.03 ns, left -0.011 ns at the
 # slow corner and -0.023 ns at the fast corner once routed again.
 TOP_ECO2_HOLD_MARGIN := 0.06
+
+# Closing ECO (12_5_eco, flow/top/eco_closing.tcl)
+# It routes the whole design again, as the earlier ECOs do, and repairs to their margins.
+TOP_ECO3_SETUP_MARGIN := 0.20
+TOP_ECO3_HOLD_MARGIN := 0.06
+TOP_ECO3_DESIGN_MARGIN := 25
+# A pin over the antenna ratio gets a buffer input of one of these sizes that brings it under this ratio.
+TOP_ECO3_ANTENNA_RATIO := 170
+TOP_ECO3_ANTENNA_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Feeder 0's configuration address registers (the name's beginning) get their own clock buffer on the
+# net of the tree buffer two levels above their leaf buffer (see the script for run Q's figures).
+TOP_ECO3_EARLY_CLOCK_REGISTERS := u_control.g_feeder[0].u_feeder.cfg_address[
+TOP_ECO3_EARLY_CLOCK_LEVELS := 2
+TOP_ECO3_EARLY_CLOCK_CELL := sg13g2_buf_8
+# The tiles listed here get one buffer ahead of their clock pins, which read 0.09 ns later with it. Tiles
+# 2 and 3, whose clock gates sit 0.02 ns past the skew limit from rst_n in the shift mode, were listed in
+# a first session, whose setup repair ended at -0.423 ns on u_tile2/rst_n; a session without them ended
+# the same, and that path reads +1.474 ns with the slow corner alone loaded, so the figure comes from
+# the session's two corners, not from the buffers. The list stays empty in the route that was run.
+TOP_ECO3_DELAY_TILES :=
+TOP_ECO3_DELAY_TILE_CELL := sg13g2_buf_2
+# 1 routes the whole design again after the edits; 0 routes only the changed nets, which does not serve
+# with this tool version (see the script).
+TOP_ECO3_REROUTE_ALL := 1
+# After its route, the stage repairs and routes again in the same session while the extracted route
+# misses a target, up to this many rounds, with these margins (ns, and % under the slew and capacitance
+# limits).
+TOP_ECO3_POST_ROUNDS := 3
+TOP_ECO3_POST_SETUP_MARGIN := 0.05
+TOP_ECO3_POST_HOLD_MARGIN := 0.04
+TOP_ECO3_POST_DESIGN_MARGIN := 10
 
 # Hand-off views
 TOP_ROUTED_IMAGE ?= $(ROOT)/runs/$(TOP)_routed.png

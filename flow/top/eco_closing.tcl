@@ -1,0 +1,496 @@
+# Closing ECO on the routed top
+# The stage starts from the route after the second timing ECO (12_4_route). It edits a few clock nets,
+# mends the antenna violations that the route's own repair left, repairs slew, capacitance, setup and hold
+# on extracted wires, legalizes the new and changed cells alone, and routes the design again in the same
+# session, with the common route stage (flow/common/detail_route.tcl) and its antenna repair.
+#
+# With ECO_REROUTE_ALL at 0 the stage takes the wires off only the nets whose pins or cells changed and
+# keeps the rest. That does not serve with this tool version, as run on route Q's database: the detailed
+# router read the kept wires of 87 untouched nets as diagonal (DRT-1010, at points where a wire turns into
+# an end with its own extension, as the router itself writes them at pins), and with those wires written
+# again as branches at the corners, it counted 450,000 violations in its first iteration. The stage
+# therefore routes the whole design again by default (ECO_REROUTE_ALL = 1), as the earlier ECOs do.
+set ::eco_session 1
+source flow/common/open.tcl
+set block [ord::get_db_block]
+set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+set reports $::env(REPORT_DIR)
+
+# Time the routed wires, as the earlier ECOs do (flow/common/extract.tcl)
+# The placement estimate comes first, so that the repairs estimate each net that they change: in a first
+# session that read the extracted wires alone, the nets that repair_design split kept no parasitics
+# (EST-0027, wire load models), and setup repair read -0.423 ns on u_tile2/rst_n, whose path reads
+# +1.474 ns on the same extracted wires in a session of its own.
+source flow/common/extract.tcl
+estimate_parasitics -placement
+load_extracted_wires [file rootname $::env(STAGE_OUTPUT)].spef
+read_constraints
+puts "eco: before the ECO"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Keep every cell's master and place and every net's pins, and lock the placed cells
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set locked {}
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins [$net getName] [eco_net_pins $net]
+  }
+}
+set cells_before [llength [$block getInsts]]
+set_dont_use sg13g2_buf_1
+global_route -start_incremental
+
+# A pin of the timer by its name in the database, where brackets in names stand escaped
+proc eco_sta_pin {name} {
+  return [get_pins [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+}
+
+# The clock pin's arrivals, late and early, at the slow corner (ns)
+proc eco_clock_arrival {name} {
+  set pin [eco_sta_pin $name]
+  return [format "late %.3f early %.3f" [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc eco_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock registers that launch into the tiles' configuration gates from a late branch
+# Run Q's flat clock skew read -0.736 to -0.787 ns on the configuration paths from feeder 0's address
+# registers, clocked at 3.72 to 3.91 ns (mean of early and late arrival, slow corner), into the tiles'
+# configuration clock gates at about 3.12 ns. The registers' leaf buffers hang two levels below
+# clkbuf_5_14_0 and clkbuf_5_15_0 (late arrival 3.53 to 3.55 ns), behind leaf branches that end at 3.72
+# to 4.10 ns. The registers get a buffer of their own, placed at their centre, on the output net of the
+# tree buffer ECO_EARLY_CLOCK_LEVELS levels above their first register's leaf buffer. The registers are
+# those whose names begin with ECO_EARLY_CLOCK_REGISTERS. A first version took the net one level higher
+# (clknet_3_3_1_clk_regs, 3.34 ns), and the registers read 3.48 ns, late, without the new wires: under
+# the earliest register of the top (3.47 ns as a mean), which would widen the spread over all clock pins.
+proc eco_early_clock {prefix levels cell} {
+  set block [ord::get_db_block]
+  set clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+      set pin [$inst findITerm CLK]
+      if {$pin eq "NULL"} {
+        error "eco: [$inst getName] has no clock pin CLK"
+      }
+      lappend clock_pins $pin
+    }
+  }
+  if {![llength $clock_pins]} {
+    error "eco: no register's name begins with $prefix"
+  }
+  foreach pin $clock_pins {
+    puts "eco: [[$pin getInst] getName] clock [eco_clock_arrival [[$pin getInst] getName]/CLK]"
+  }
+  set leaf [[eco_driver [[lindex $clock_pins 0] getNet]] getInst]
+  set branch $leaf
+  for {set level 0} {$level < $levels} {incr level} {
+    set branch [[eco_driver [[eco_input $branch] getNet]] getInst]
+  }
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getNet]
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin $clock_pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $clock_pins]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_clock_early_0]
+  set net [odb::dbNet_create $block eco_clock_early_net_0]
+  $net setSigType CLOCK
+  [eco_input $buffer] connect $source
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach pin $clock_pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: $count registers moved from [$leaf getName] to a $cell on [$source getName], driven by [$branch getName]"
+  foreach pin $clock_pins {
+    puts "eco: [[$pin getInst] getName] clock now [eco_clock_arrival [[$pin getInst] getName]/CLK] (new nets without wires)"
+  }
+}
+
+# Delay the clock pins of the tiles that arrive earliest
+# Run Q's flat clock skew read -0.614 and -0.620 ns in the shift mode on the reset paths from rst_n into
+# the configuration clock gates of tiles 2 and 3, whose clock pins arrive 0.05 ns before tile 0's (2.13
+# against 2.18 ns, late, slow corner); tiles 0 and 1 read -0.570 and -0.583 ns. Each tile in the list gets
+# one buffer beside its clock pin.
+proc eco_delay_tiles {tiles cell} {
+  set index 0
+  foreach tile $tiles {
+    set pin [get_pins $tile/clk]
+    puts "eco: $tile clock [eco_clock_arrival $tile/clk]"
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_tile_clock_$index -net_name eco_tile_clock_net_$index
+    set new_net [[ord::get_db_block] findNet eco_tile_clock_net_$index]
+    if {$new_net ne "NULL"} {
+      $new_net setSigType CLOCK
+    }
+    puts "eco: $tile clock now [eco_clock_arrival $tile/clk] (new nets without wires)"
+    incr index
+  }
+}
+
+if {[info exists ::env(ECO_EARLY_CLOCK_REGISTERS)] && $::env(ECO_EARLY_CLOCK_REGISTERS) ne ""} {
+  eco_early_clock $::env(ECO_EARLY_CLOCK_REGISTERS) $::env(ECO_EARLY_CLOCK_LEVELS) $::env(ECO_EARLY_CLOCK_CELL)
+}
+if {[info exists ::env(ECO_DELAY_TILES)] && $::env(ECO_DELAY_TILES) ne ""} {
+  eco_delay_tiles $::env(ECO_DELAY_TILES) $::env(ECO_DELAY_TILE_CELL)
+}
+
+# Antenna violations that the route's repair left
+# In run Q the route's three rounds of repair left three nets over the ratio of 200: two lane inputs on
+# Metal3 at the inputs of their port buffers (215.1 and 207.6), whose diodes the repair had placed 35 to
+# 80 um away and joined on Metal4, and a register output on Metal2 at a scan data input (247.8). The ratio
+# is the wire's area over the gate area of the pin. A buffer at the pin is resized to the first size whose
+# input brings the ratio under ECO_ANTENNA_RATIO; at any other pin a buffer goes in beside the pin, of the
+# first size that does so, and takes the long wire on its input.
+# The gate area of a cell's pin, read from the cell library's LEF (ANTENNAGATEAREA), in um2
+proc eco_gate_area {master pin_name} {
+  if {![info exists ::eco_gate_areas]} {
+    set ::eco_gate_areas [dict create]
+    set file [open $::env(SC_LEF)]
+    set cell ""
+    set pin ""
+    while {[gets $file line] >= 0} {
+      if {[regexp {^MACRO\s+(\S+)} $line -> cell]} {
+        continue
+      }
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        continue
+      }
+      if {[regexp {ANTENNAGATEAREA\s+(\S+)} $line -> area]} {
+        set key "$cell/$pin"
+        if {![dict exists $::eco_gate_areas $key] || [dict get $::eco_gate_areas $key] < $area} {
+          dict set ::eco_gate_areas $key $area
+        }
+      }
+    }
+    close $file
+  }
+  set key "[$master getName]/$pin_name"
+  return [expr {[dict exists $::eco_gate_areas $key] ? [dict get $::eco_gate_areas $key] : 0.0}]
+}
+
+proc eco_repair_antennas {report target sizes} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  check_antennas -report_file $report
+  set text [read [set file [open $report]]]
+  close $file
+  # The worst cumulative ratio of each violating pin
+  set pins [dict create]
+  set net ""
+  set pin ""
+  set ratio 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
+      continue
+    }
+    if {[regexp {Cumulative area ratio:\s+(\S+)} $line -> ratio]} {
+      continue
+    }
+    if {[regexp {\(Cumulative area\) \(VIOLATED\)} $line]} {
+      set key "$net $pin"
+      if {![dict exists $pins $key] || [dict get $pins $key] < $ratio} {
+        dict set pins $key $ratio
+      }
+    }
+  }
+  set mended 0
+  dict for {key ratio} $pins {
+    lassign $key net_name pin_name
+    # The pin is INSTANCE/TERM, with the instance name escaped as the report prints it
+    set cut [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+    set term [string range $pin_name [expr {$cut + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: antenna pin $pin_name names no instance"
+    }
+    set master [$inst getMaster]
+    set area [eco_gate_area $master $term]
+    if {$area <= 0} {
+      error "eco: no gate area for $pin_name"
+    }
+    set done 0
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      foreach size $sizes {
+        set candidate [$db findMaster $size]
+        set new_area [eco_gate_area $candidate A]
+        if {$new_area > $area && $ratio * $area / $new_area < $target} {
+          $inst swapMaster $candidate
+          $inst setPlacementStatus PLACED
+          puts [format "eco: antenna %s at %.1f: %s resized to %s (%.1f)" $net_name $ratio $inst_name $size \
+            [expr {$ratio * $area / $new_area}]]
+          set done 1
+          break
+        }
+      }
+    } else {
+      foreach size $sizes {
+        set new_area [eco_gate_area [$db findMaster $size] A]
+        if {$ratio * $area / $new_area < $target} {
+          set sta_pin [eco_sta_pin $inst_name/$term]
+          lassign [$inst getLocation] x y
+          insert_buffer -buffer_cell $size -load_pins $sta_pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_antenna_$mended -net_name eco_antenna_net_$mended
+          puts [format "eco: antenna %s at %.1f: %s put in before %s (%.1f)" $net_name $ratio $size $pin_name \
+            [expr {$ratio * $area / $new_area}]]
+          set done 1
+          break
+        }
+      }
+    }
+    if {!$done} {
+      error "eco: no buffer size brings $pin_name under the antenna ratio $target"
+    }
+    incr mended
+  }
+  puts "eco: $mended antenna pins mended"
+}
+eco_repair_antennas $reports/${stage}_antennas_before.txt $::env(ECO_ANTENNA_RATIO) $::env(ECO_ANTENNA_BUFFERS)
+
+# Slew and capacitance
+# Run Q's sign-off read u_inner_ram2's A_ADDR[3] at 0.618 ns of slew against the SRAM's 0.595 ns, and
+# u_outer_ram2's B_DOUT[19] driving 68.1 fF against 64 fF, both on nets that the second ECO's new route
+# had lengthened. The wires of the nets that this stage leaves alone stay as they are, so a small margin
+# serves.
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+
+# Setup, then hold
+# Run Q's sign-off read -0.436 ns at the slow corner on u_stub_ram0's read loop, whose sg13g2_mux2_1 drove
+# 246 fF at a slew of 1.55 ns, and up to -0.212 ns on four other endpoints; hold -0.037 ns at the slow
+# corner and -0.038 ns at the fast one.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100
+repair_hold
+puts "eco: after the repairs, on the extracted wires (new nets without wires)"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+
+# Legalize the new and the changed cells alone
+set changed 0
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    incr changed
+  }
+}
+puts "eco: $changed cells resized or freed"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Take the wires off every net whose pins changed, or whose cells are new, resized or moved
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [[$inst getMaster] getName] ne [dict get $masters $name] ||
+      [$inst getLocation] ne [dict get $places $name]} {
+    dict set changed_insts $name 1
+  }
+}
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net]} {
+    dict set touched $name $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+      dict set touched $name $net
+      break
+    }
+  }
+}
+puts "eco: [dict size $changed_insts] cells new, resized or moved"
+# With ECO_REROUTE_ALL, every signal wire comes off and the design is routed again from a new global
+# route, as in the earlier ECOs.
+set unrouted 0
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco: wires taken off all $unrouted routed nets"
+  global_route -congestion_iterations 50 -verbose
+} else {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "eco: wires taken off $unrouted of the [dict size $touched] nets whose pins or cells changed"
+  global_route -end_incremental -verbose
+}
+
+# Route the changed nets, with the common route stage's repair of antennas
+# The short nets between the readout port buffers and the tile pins are freed for antenna repair, as in
+# the route after the second ECO (flow/top/eco_route.tcl).
+set freed 0
+foreach net [$block getNets] {
+  if {[string match port_net_readout_* [$net getName]] && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+puts "route: $freed readout port buffer nets freed for antenna repair"
+write_db [file rootname $::env(STAGE_OUTPUT)]_edited.odb
+source flow/common/detail_route.tcl
+file copy -force $::env(STAGE_OUTPUT) [file rootname $::env(STAGE_OUTPUT)]_route0.odb
+
+# Rounds on the route
+# A new route moves slack on long nets: in run Q the route after the second ECO read up to 0.45 ns of
+# setup worse than that ECO's estimate. While the extracted route misses setup, hold, slew, capacitance,
+# fanout or the antenna ratio, a round repairs it among locked cells and routes again in this session,
+# where the detailed router keeps its own wiring of the nets that did not change (ECO_POST_ROUNDS rounds
+# at most). A fresh session cannot do that (see the top of this script). Each round's route is kept
+# beside the output as <stage>_routeN.odb.
+proc eco_route_status {spef} {
+  estimate_parasitics -placement
+  load_extracted_wires $spef
+  read_constraints
+  set status [dict create setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min] \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count] antenna [check_antennas]]
+  puts "eco: route status [dict map {key value} $status {format %s $value}]"
+  report_tns -max -digits 3
+  report_tns -min -digits 3
+  return $status
+}
+
+proc eco_route_clean {status} {
+  return [expr {[dict get $status setup] >= 0 && [dict get $status hold] >= 0 && [dict get $status slew] == 0 &&
+    [dict get $status capacitance] == 0 && [dict get $status fanout] == 0 && [dict get $status antenna] == 0}]
+}
+
+set rounds [expr {[info exists ::env(ECO_POST_ROUNDS)] ? $::env(ECO_POST_ROUNDS) : 0}]
+set base [file rootname $::env(STAGE_OUTPUT)]
+set routed 0
+set measured 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set status [eco_route_status ${base}_route[expr {$round - 1}].spef]
+  set measured 1
+  if {[eco_route_clean $status]} {
+    puts "eco: the route of round [expr {$round - 1}] is clean"
+    break
+  }
+  puts "eco: round $round on the route"
+  set locked {}
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set cells_before [llength [$block getInsts]]
+  global_route -start_incremental
+  if {[dict get $status antenna] > 0} {
+    eco_repair_antennas $reports/${stage}_antennas_round$round.txt $::env(ECO_ANTENNA_RATIO) $::env(ECO_ANTENNA_BUFFERS)
+  }
+  repair_design -slew_margin $::env(ECO_POST_DESIGN_MARGIN) -cap_margin $::env(ECO_POST_DESIGN_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100
+  set ::env(HOLD_MARGIN) $::env(ECO_POST_HOLD_MARGIN)
+  repair_hold
+  puts "eco: round $round added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+  foreach inst $locked {
+    if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -verbose
+  detailed_route {*}$route_options
+  set antenna_round 0
+  while {[check_antennas] > 0 && $antenna_round < $::env(ANTENNA_ROUNDS)} {
+    incr antenna_round
+    puts "route: round $round, antenna repair round $antenna_round"
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin 10
+    detailed_route {*}$route_options
+  }
+  write_db ${base}_route$round.odb
+  set routed $round
+  set measured 0
+}
+if {$rounds > 0} {
+  if {!$measured} {
+    set status [eco_route_status ${base}_route$routed.spef]
+  }
+  puts "eco: the final route, after $routed rounds, is [expr {[eco_route_clean $status] ? "clean" : "not clean"}]"
+  check_antennas -report_file $reports/${stage}_antennas.txt
+  write_db $::env(STAGE_OUTPUT)
+}
