@@ -17,12 +17,12 @@ set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 set reports $::env(REPORT_DIR)
 
 # Time the routed wires, as the earlier ECOs do (flow/common/extract.tcl)
-# The placement estimate comes first, so that the repairs estimate each net that they change: in a first
-# session that read the extracted wires alone, the nets that repair_design split kept no parasitics
-# (EST-0027, wire load models), and setup repair read -0.423 ns on u_tile2/rst_n, whose path reads
-# +1.474 ns on the same extracted wires in a session of its own.
+# The nets that the repairs change keep no parasitics (EST-0027, wire load models): in the first session
+# of this stage, setup repair read -0.423 ns on u_tile2/rst_n, whose path reads +1.474 ns on the same
+# extracted wires in a session of its own. A placement estimate ahead of the extracted wires stopped the
+# first antenna buffer with EST-0104 (inconsistent parasitics state). The route's rounds below measure
+# again on wires extracted anew.
 source flow/common/extract.tcl
-estimate_parasitics -placement
 load_extracted_wires [file rootname $::env(STAGE_OUTPUT)].spef
 read_constraints
 puts "eco: before the ECO"
@@ -414,7 +414,6 @@ file copy -force $::env(STAGE_OUTPUT) [file rootname $::env(STAGE_OUTPUT)]_route
 # at most). A fresh session cannot do that (see the top of this script). Each round's route is kept
 # beside the output as <stage>_routeN.odb.
 proc eco_route_status {spef} {
-  estimate_parasitics -placement
   load_extracted_wires $spef
   read_constraints
   set status [dict create setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min] \
