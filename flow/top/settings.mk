@@ -177,12 +177,12 @@ TOP_ECO3_ANTENNA_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 TOP_ECO3_EARLY_CLOCK_REGISTERS := u_control.g_feeder[0].u_feeder.cfg_address[
 TOP_ECO3_EARLY_CLOCK_LEVELS := 2
 TOP_ECO3_EARLY_CLOCK_CELL := sg13g2_buf_8
-# The tiles listed here get one buffer ahead of their clock pins, which read 0.09 ns later with it. Tiles
-# 2 and 3, whose clock gates sit 0.02 ns past the skew limit from rst_n in the shift mode, were listed in
-# a first session, whose setup repair ended at -0.423 ns on u_tile2/rst_n; a session without them ended
-# the same, and that path reads +1.474 ns with the slow corner alone loaded, so the figure comes from
-# the session's two corners, not from the buffers. The list stays empty in the route that was run.
-TOP_ECO3_DELAY_TILES :=
+# The tiles listed here get one buffer ahead of their clock pins, which then read 0.09 ns later. Tiles 2
+# and 3 arrive 0.05 ns before tile 0 (2.13 against 2.18 ns, late, slow corner), and their clock gates sit
+# 0.02 ns past the skew limit from rst_n in the shift mode (run Q). With the two buffers in, run Q's
+# worst setup and TNS at the slow corner stayed at -0.436 and -1.191 ns (a session of its own on Q's
+# sign-off parasitics).
+TOP_ECO3_DELAY_TILES := u_tile2 u_tile3
 TOP_ECO3_DELAY_TILE_CELL := sg13g2_buf_2
 # 1 routes the whole design again after the edits; 0 routes only the changed nets, which does not serve
 # with this tool version (see the script).
@@ -194,6 +194,9 @@ TOP_ECO3_POST_ROUNDS := 3
 TOP_ECO3_POST_SETUP_MARGIN := 0.05
 TOP_ECO3_POST_HOLD_MARGIN := 0.04
 TOP_ECO3_POST_DESIGN_MARGIN := 10
+# A buffer on a path that misses setup moves beside its driver where that driver has no larger size and
+# drives it at a slew over this (ns) (flow/top/eco_upsize.tcl).
+TOP_ECO3_POST_PULL_SLEW := 0.4
 
 # Hand-off views
 TOP_ROUTED_IMAGE ?= $(ROOT)/runs/$(TOP)_routed.png
