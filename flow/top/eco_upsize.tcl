@@ -175,9 +175,10 @@ proc eco_pull_buffers {margin slew_limit} {
           [$buffer getPlacementStatus] eq "PLACED"} {
         continue
       }
+      # The round has locked the placed cells; a moved buffer is legalized with the round's cells
       lassign [$driver getLocation] x y
-      $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      $buffer setLocation $x $y
       incr moved
       puts [format "eco: %s moved beside %s (%s, slew %.3f ns) on the path to %s" [$buffer getName] \
         [$driver getName] $master $slew $name]
