@@ -413,8 +413,12 @@ file copy -force $::env(STAGE_OUTPUT) [file rootname $::env(STAGE_OUTPUT)]_route
 # where the detailed router keeps its own wiring of the nets that did not change (ECO_POST_ROUNDS rounds
 # at most). A fresh session cannot do that (see the top of this script). Each round's route is kept
 # beside the output as <stage>_routeN.odb.
-source flow/top/eco_upsize.tcl
-
+# Each repair drops the extracted parasitics of the nets that it changes, and the timer then uses the
+# library's wire load model on them: in run T's first round, setup repair saw 67 violating endpoints
+# where a session of its own on the same wires saw 2. Runs V and W tried swaps of masters and moves of
+# buffers beside weak drivers ahead of the repairs, and run W's setup went from -0.621 to -0.899 and
+# -1.050 ns in two rounds (TNS -2.995 to -81.5 ns, both corners), against run U's -0.430 ns after three;
+# the rounds keep run U's repairs.
 proc eco_route_status {spef} {
   load_extracted_wires $spef
   read_constraints
@@ -458,25 +462,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set cells_before [llength [$block getInsts]]
   global_route -start_incremental
-  # Setup first, by swaps of masters and moves of buffers on the extracted wires (flow/top/eco_upsize.tcl),
-  # then setup repair for what they leave, then hold, antenna and electrical repairs, which add cells whose
-  # nets have no extracted parasitics.
-  puts "eco: round $round kept [eco_upsize_setup $::env(ECO_POST_SETUP_MARGIN) $::env(ECO_POST_HOLD_MARGIN) 8] swaps"
-  puts "eco: round $round moved [eco_pull_buffers $::env(ECO_POST_SETUP_MARGIN) $::env(ECO_POST_PULL_SLEW)] buffers"
-  # What the swaps and moves left goes to setup repair, ahead of the repairs that add cells
-  if {[llength [eco_setup_endpoints $::env(ECO_POST_SETUP_MARGIN)]]} {
-    repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100
-  }
-  if {[dict get $status hold] * 1e9 < $::env(ECO_POST_HOLD_MARGIN)} {
-    set ::env(HOLD_MARGIN) $::env(ECO_POST_HOLD_MARGIN)
-    repair_hold
-  }
   if {[dict get $status antenna] > 0} {
     eco_repair_antennas $reports/${stage}_antennas_round$round.txt $::env(ECO_ANTENNA_RATIO) $::env(ECO_ANTENNA_BUFFERS)
   }
-  if {[dict get $status slew] + [dict get $status capacitance] > 0} {
-    repair_design -slew_margin $::env(ECO_POST_DESIGN_MARGIN) -cap_margin $::env(ECO_POST_DESIGN_MARGIN)
-  }
+  repair_design -slew_margin $::env(ECO_POST_DESIGN_MARGIN) -cap_margin $::env(ECO_POST_DESIGN_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100
+  set ::env(HOLD_MARGIN) $::env(ECO_POST_HOLD_MARGIN)
+  repair_hold
   puts "eco: round $round added [expr {[llength [$block getInsts]] - $cells_before}] cells"
   foreach inst $locked {
     if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
@@ -508,5 +500,9 @@ if {$rounds > 0} {
   }
   puts "eco: the final route, after $routed rounds, is [expr {[eco_route_clean $status] ? "clean" : "not clean"}]"
   check_antennas -report_file $reports/${stage}_antennas.txt
-  write_db $::env(STAGE_OUTPUT)
+  # The output is the last route as the router wrote it. The extraction orders every wire again and
+  # drops the router's patches: run U's output, written after its last extraction, read 28,984 Metal2,
+  # 5,599 Metal3 and 2,288 Metal4 minimum-area violations at sign-off, and its last route before that
+  # extraction, 12_5_eco_route3.odb, passed the routing rules.
+  file copy -force ${base}_route$routed.odb $::env(STAGE_OUTPUT)
 }

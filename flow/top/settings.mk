@@ -194,9 +194,6 @@ TOP_ECO3_POST_ROUNDS := 3
 TOP_ECO3_POST_SETUP_MARGIN := 0.05
 TOP_ECO3_POST_HOLD_MARGIN := 0.04
 TOP_ECO3_POST_DESIGN_MARGIN := 10
-# A buffer on a path that misses setup moves beside its driver where that driver has no larger size and
-# drives it at a slew over this (ns) (flow/top/eco_upsize.tcl).
-TOP_ECO3_POST_PULL_SLEW := 0.4
 
 # Hand-off views
 TOP_ROUTED_IMAGE ?= $(ROOT)/runs/$(TOP)_routed.png
