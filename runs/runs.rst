@@ -174,6 +174,39 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router and sign-off DRC)
      - 706,774 (sign-off)
      - ``stub_finder_route.rst``
+   * - top runs S, T, V, W: closing ECO on run Q's route (stopped)
+     - ``stub_finder``
+     - 9bcfba5 to 11ee578 (flow)
+     - S: route written, lost to an edit of its script during the run; T:
+       stopped after two rounds; V: stopped in its first round (ODB-0359);
+       W: stopped after two rounds
+     - T: -0.645 (route), -0.474 (round 1), W: -0.899 (round 1), -1.050
+       (round 2), flow extraction, both corners
+     - W: -81.5 (round 2)
+     - T: +0.033 (round 1)
+     - 0
+     - router 0
+     - not recorded
+     - ``stub_finder_route.rst``
+   * - top run U: closing ECO (clock buffers for configuration registers and
+       tiles 2 and 3, antenna buffers, full route and three rounds of repair
+       in one session)
+     - ``stub_finder``
+     - 29c21c6 (RTL), 0c1161b (flow as run, with ``TOP_ECO3_DELAY_TILES``
+       on the command line; the sign-off took the last round's route, as
+       022eea1 now does; not rebuilt from 022eea1)
+     - GDS and full sign-off (first ``SIGNOFF FAIL``: antenna, on its stale
+       pending row; again with the row removed: ``SIGNOFF OPEN``: slack,
+       electrical, goals)
+     - -0.621 (route), -0.430 (round 3, flow extraction, both corners),
+       -0.315 (sign-off)
+     - -0.474 (sign-off, 2 endpoints)
+     - pass at every corner in both modes (sign-off); removal -0.0066 in
+       the shift mode, fast corner
+     - 0
+     - 0 (router and sign-off DRC)
+     - 711,050 (sign-off)
+     - ``stub_finder_route.rst``
    * - tile run C: clean rebuild of run R
      - ``stub_tile``
      - f490308 (RTL), d76cb0f (flow, tile files as in 31954c9)

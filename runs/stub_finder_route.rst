@@ -666,6 +666,141 @@ and -0.620 ns). Scan shift, the four-state check and the floorplan check
 pass. Run Q's chain report is run O's, whose placement stages run Q took
 over unchanged.
 
+Runs S to W: the closing ECO on run Q's route
+---------------------------------------------
+
+The closing ECO (``12_5_eco``, ``flow/top/eco_closing.tcl``) starts from run
+Q's route after the second ECO (``12_4_route``). Its edits, as logged in
+run U:
+
+- feeder 0's six configuration address registers, clocked 3.91 to 4.10 ns
+  late at the slow corner, move to an ``sg13g2_buf_8`` of their own on
+  ``clknet_5_15_0_clk_regs`` (3.55 ns late), and read 3.72 ns late without
+  the new wires. A first version took the net one level higher
+  (``clknet_3_3_1_clk_regs``), and the registers read 3.48 ns, under the
+  top's earliest register (3.47 ns as a mean of early and late), so that it
+  would have widened the spread over all clock pins;
+- tiles 2 and 3 get an ``sg13g2_buf_2`` ahead of their clock pins (runs U
+  and W), 2.13 to 2.22 ns late. A session on run Q's sign-off parasitics
+  read the same worst setup and TNS (-0.436 and -1.191 ns) with the two
+  buffers in;
+- the three antenna nets: ``port_readout_in_14`` and ``port_readout_in_9``
+  become ``sg13g2_buf_4`` (ratio 214.7 to 145.5 and 207.6 to 140.7 by gate
+  area), and an ``sg13g2_buf_4`` goes in before ``hold26446/A`` on
+  ``stub_ram_write_data[19]`` (247.8 to 86.0). The route's own repair had
+  placed five or six diodes on each lane input 35 to 80 um from the
+  buffer and joined them on Metal4, above the violating Metal3;
+- slew and capacitance with a 25% margin, setup to 0.20 ns and hold to
+  0.06 ns, on run Q's extracted wires.
+
+A route of the changed nets alone was tried first, on run Q's database. The
+detailed router stopped on the kept wires of 87 untouched nets::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(4253.28, 438.06) end=(4253.76, 438.48), layer Metal4 on net readout_out[16]
+
+The wire in the database is orthogonal: it runs (4253.28, 438.06),
+(4253.28, 438.48) and ends at (4253.76, 438.48) with an extension of 0. The
+router's reader ends a run of points where the next point turns the wire
+only when that point is a plain one, so a turn into a point with its own
+extension, as the router writes at pins, becomes one diagonal segment. The
+database held 1,109 such points on 815 nets. With those wires written again
+as branches at their corners (a script that was then dropped), the reader
+took them, and the router counted 450,148 violations at the end of its first
+iteration over the kept wiring, which it leaves alone in its first three
+iterations. The stage therefore routes the whole design again
+(``TOP_ECO3_REROUTE_ALL = 1``), and then, in the same session, repairs and
+routes in up to three rounds while the extracted route misses a target; in
+one session the router keeps its own wiring of the nets that did not change
+(as its antenna rounds do), and the rounds routed 56 nets each.
+
+Run S routed and then stopped with ``invalid command name "and"``: the
+script had been edited during the run, and the tool reads its script command
+by command. Make removed the output. Scripts are no longer edited while a run
+uses them.
+
+Runs T (without the tile buffers) and U (with them) routed the edited design
+again and ran three rounds with ``repair_timing``. Run U's rounds, on wires
+extracted again each time:
+
+=======================  ===========  ===========  ===========  ===========
+flow, both corners       route        round 1      round 2      round 3
+=======================  ===========  ===========  ===========  ===========
+worst setup (ns)         -0.621       -0.432       -0.447       -0.430
+TNS, setup (ns)          -2.995       -2.506       -2.400       -2.048
+worst hold (ns)          +0.015       +0.039       +0.042       +0.042
+antenna nets             3            0            0            0
+=======================  ===========  ===========  ===========  ===========
+
+Each repair drops the extracted parasitics of the nets that it changes, and
+the timer then uses the library's wire load model on them: in run T's first
+round, setup repair saw 67 violating endpoints and spent its moves on
+``u_tile2/rst_n``, while a session of its own on the same wires saw 2
+(``start_number[0]`` at -0.474 ns and ``start_number[3]`` at -0.100 ns) and
+read ``u_tile2/rst_n`` at +1.470 ns. Run T was stopped after its second
+round, to free the cores.
+
+Run U's first sign-off read 28,984 Metal2, 5,599 Metal3 and 2,288 Metal4
+minimum-area violations (DRC and the routing rules). The stage had written
+its output after the last extraction, and the extraction orders every wire
+again and drops the router's patches: net ``_00012_`` carries a patch in the
+round's route and none in the output. The round's own route,
+``12_5_eco_route3.odb``, is the same design as the router wrote it, and the
+stage now copies that to its output.
+
+Runs V and W changed the rounds: before any repair tool, they swapped cells
+on the paths that missed setup for larger sizes of the same function,
+keeping a swap only where the endpoint's slack rose, and moved a buffer
+beside a driver that has no larger size in the kit and drove it at over
+0.4 ns of slew; setup repair followed for what was left, then hold, antenna
+and slew repair. In the first round the swaps took ``start_number[0]`` from
+-0.621 to -0.439 ns and ``start_number[3]`` from -0.233 to -0.058 ns in the
+session. Run V stopped at its first move (ODB-0359: the round had locked the
+cell). Run W moved the buffers after freeing them, and its route got worse:
+setup -0.899 ns after the first round (TNS -9.99 ns) and -1.050 ns after the
+second (TNS -81.5 ns), with five more moves in the second round, among them the
+feedthrough buffer ``ft_122``. Which of the moves, swaps or later repairs
+did the damage was not found; run W was stopped, and the stage keeps run U's
+repairs.
+
+Run U's sign-off
+~~~~~~~~~~~~~~~~
+
+Run U's route after its third round (``12_5_eco_route3.odb``) went through
+fill, the views and ``signoff`` (``build/signoff/stub_finder``, 8 cores).
+It passed DRC, LVS, the routing rules, IR drop, power, the clock checks and
+port buffers, and ended::
+
+   SIGNOFF FAIL stub_finder (not signed off): 26 passed; failed: antenna; open: slack, electrical, goals
+
+The antenna check failed only on its pending row, under which nothing failed
+any more (``remove the row``). With the row removed and the other rows given
+run U's figures, the whole sign-off ran again on the same files (10 cores)
+and ended::
+
+   SIGNOFF OPEN stub_finder (not signed off): 27 passed; open: slack, electrical, goals
+
+=====================================  ==================  ==================
+sign-off                               run Q               run U
+=====================================  ==================  ==================
+setup, slow (ns)                       -0.436 (7           -0.315 (2
+                                       endpoints, TNS      endpoints, TNS
+                                       -1.19)              -0.474)
+hold, every corner, both modes (ns)    -0.038 (fast)       pass
+reset removal, shift mode (ns)         -0.0075 (fast)      -0.0066 (fast)
+pins over slew / capacitance, slow     1 / 1               0 / 1
+nets over the antenna ratio            3                   0
+DRC, LVS, routing rules                pass                pass
+power (mW)                             148.4               148.5
+=====================================  ==================  ==================
+
+The two setup misses are ``start_number[0]`` and ``start_number[3]``, from
+the lane inputs through hold cells at the input, an ``sg13g2_a221oi_1``
+that drives 49 fF at 1.02 ns of slew and an ``sg13g2_nor4_2`` that drives
+53 fF at 0.75 ns (the kit has neither in a larger size), into registers
+clocked about 0.39 ns before the register that the port budgets count from.
+The capacitance miss is ``u_outer_ram2``'s output ``B_DOUT[13]``, 68.67 fF
+against 64 fF.
+
 Stream-out
 ----------
 
@@ -682,15 +817,24 @@ single-port SRAM's GDS, it stopped as it should::
 Not done
 --------
 
-The clock balance only adds delay: the register tree's late branches at the
-west end (feeder 0 and writer 0, up to 3.99 ns) were not moved earlier, and
-they launch the configuration paths whose skew into the tiles' clock gates
-still fails. Each extraction moved the branches again, so the balance ran
-in every repairing stage; a balance on the final route, as a last ECO, was
-not run. The last violations of run Q (setup -0.436 ns, hold -0.038 ns, one
-slew pin, one capacitance pin, three antenna nets) were not mended by an ECO
-on the routed database for want of time in this session.
+Run U's own checks (``make own-checks`` on its sign-off folder): flat timing
+passes all 39 boundary groups at both corners in both modes and fails on the
+top's own paths (setup -0.551 ns at the slow corner on the ``start_number``
+inputs, which flat timing launches from its own mean-arrival register; hold
+-0.006 ns at the fast corner and -0.030 ns from ``rst_n`` in the shift
+mode). Clock skew fails: the spread over all clock pins is 0.614 ns at the
+slow corner (run Q: 0.522 ns), with the top's registers from 3.484 to 4.098
+ns, the latest behind the configuration walk gates, and tiles 2 and 3 up to
+4.089 ns with their new buffers; the configuration groups, which failed in
+run Q, pass, and in the shift mode the reset groups into tiles 0 and 1 read
+-0.610 and -0.622 ns (into tiles 2 and 3 they pass now). Scan shift, the
+four-state check, the floorplan check and the clock-slew check pass.
 
-The ECOs still route the whole top again. Placement still does not keep the
-cells of a net on one side of an SRAM row; the feedthrough buffers make such
-nets visible to the repairs instead.
+The closing ECO ran no clock balance after its route, and the tile buffers
+moved the reset groups' misses from tiles 2 and 3 to tiles 0 and 1, since the
+port budgets' reference register moved later with them. The two
+``start_number`` misses need either those gates in a larger size, which the
+kit lacks, a restructured input path, or a later capture clock; a later clock
+on the two registers would cost them hold at the fast corner, where their
+inputs had 0.37 ns in run T's first round. None was tried on a route. The ECOs still route the
+whole top again.
