@@ -51,7 +51,8 @@ in the repository.
    * - top GDS, LEF
      - ``make -f flow/Makefile top-views``
      - ``build/stub_finder/stub_finder.gds``, ``stub_finder.lef``
-     - routed top with the tiles' layout; top run O, not signed off
+     - routed top with the tiles' layout; top run U, not signed off
+       (``SIGNOFF OPEN``)
    * - SPEF, SDC and routed netlists
      - ``make views``
      - ``build/LEVEL/LEVEL.spef``, ``LEVEL.sdc``, ``LEVEL.v``
