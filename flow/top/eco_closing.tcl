@@ -156,6 +156,235 @@ proc eco_early_clock {prefix levels cell} {
   }
 }
 
+# Mark the net of a pin behind a new clock buffer as a clock net
+# insert_buffer appends a number to the names that it is given, so the net is found from the pin that
+# the buffer now drives.
+proc eco_mark_clock {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "eco: [[$pin getInst] getName]/[[$pin getMTerm] getName] has no net"
+  }
+  $net setSigType CLOCK
+  return $net
+}
+
+# The registers whose names begin with one of the prefixes, as odb instances
+proc eco_registers {prefixes} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Put a buffer ahead of a list of odb pins, one for each net that drives them, at the pins' centre
+# Each call adds one stage, so that repeated calls build a chain from the pins backwards. It returns one
+# pin of each group, which the new buffer now drives.
+proc eco_buffer_pins {pins cell name} {
+  set groups [dict create]
+  foreach pin $pins {
+    dict lappend groups [[$pin getNet] getName] $pin
+  }
+  set index 0
+  set buffers {}
+  dict for {net group} $groups {
+    set sta_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lappend sta_pins [eco_sta_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $cell -load_pins $sta_pins \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+      -buffer_name ${name}_$index -net_name ${name}_net_$index
+    lappend buffers [lindex $group 0]
+    incr index
+  }
+  return $buffers
+}
+
+# Delay the clock of registers that capture a long path from the ports (useful skew)
+# Run U's sign-off read setup -0.315 and -0.160 ns at the slow corner on start_number[0] and [3], from
+# the lane inputs through the start marker's lane priority, a 49 fF net of an sg13g2_a221oi_1 at 1.02 ns
+# of slew and a 720 um wire into the registers, which sit beside the lane writers. Flat timing read
+# -0.551 ns on start_number[0], [3] and [1]. The registers' clock pins arrive at 3.67 ns (mean of early
+# and late, slow corner), against 3.48 to 4.10 ns over all the top's clock pins; their outputs reach the
+# lane writers with 1.00 ns of setup to spare and their inputs hold by 0.34 to 0.42 ns at the fast corner
+# (run U, a session of its own). A chain of ECO_LATE_CLOCK_STAGES buffers ahead of their clock pins,
+# about 0.1 ns each at the slow corner, delays them by about 0.4 ns, within the spread of the others.
+proc eco_late_clock {prefixes stages cell} {
+  set pins {}
+  # The names also begin the tie cells that synthesis gave the registers, which have no clock pin
+  foreach inst [eco_registers $prefixes] {
+    set pin [$inst findITerm CLK]
+    if {$pin ne "NULL"} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != [llength $prefixes]} {
+    error "eco: [llength $pins] registers found for the [llength $prefixes] late clock prefixes"
+  }
+  foreach pin $pins {
+    puts "eco: late clock [[$pin getInst] getName] [eco_clock_arrival [[$pin getInst] getName]/CLK]"
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    foreach pin [eco_buffer_pins $pins $cell eco_late_clock_$stage] {
+      eco_mark_clock $pin
+    }
+  }
+  foreach pin $pins {
+    puts "eco: late clock [[$pin getInst] getName] now [eco_clock_arrival [[$pin getInst] getName]/CLK] (new nets without wires)"
+  }
+}
+
+# Delay the earliest of the top's register clock pins
+# Run U's flat clock skew read a spread of 0.614 ns over all clock pins at the slow corner, against 0.6:
+# the top's registers arrive from 3.484 ns (ram_read_data[89], then the sorter queue's entries 0, 2 and 5
+# from 3.50 ns) to 4.098 ns, and the tiles' from 3.656 to 4.089 ns. Each of the top's register clock pins
+# whose late arrival at the slow corner, measured here on the stage's input, lies under ECO_EARLY_PIN_LATE
+# ns gets one buffer on its leaf net, shared by the pins of that net.
+proc eco_clock_late_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "*(clock prop)*" [$path tag]]} {
+      lappend times [$path arrival]
+    }
+  }
+  $paths finish
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathfunc::max {*}$times] * 1e9}]
+}
+
+proc eco_early_pins {limit cell most} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set pins {}
+  set measured 0
+  foreach pin [all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [eco_clock_late_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    incr measured
+    if {$arrival < $limit} {
+      lappend pins $db_pin
+      puts [format "eco: early clock pin %s late %.3f" [get_full_name $pin] $arrival]
+    }
+  }
+  # The top has about 5,500 register clock pins
+  if {$measured < 1000} {
+    error "eco: only $measured register clock pins of the top have an arrival"
+  }
+  if {[llength $pins] > $most} {
+    error "eco: [llength $pins] clock pins arrive under $limit ns, more than $most"
+  }
+  set buffers [eco_buffer_pins $pins $cell eco_early_pin]
+  foreach pin $buffers {
+    eco_mark_clock $pin
+  }
+  puts "eco: [llength $pins] of $measured register clock pins under $limit ns get [llength $buffers] buffers"
+}
+
+# Delay the reset into its synchronizer
+# Run U's sign-off read removal -0.0066 ns in the shift mode at the fast corner from rst_n to
+# u_reset_sync.meta_n (and +0.0094 ns to sync_n), through two buffers only; flat timing read -0.030 ns.
+# Its recovery has 2.40 ns to spare at the slow corner. The timing repair does not take removal checks,
+# so a delay cell goes in ahead of the reset pins of the registers named.
+proc eco_reset_delay {prefixes pin_name cell} {
+  set pins {}
+  foreach inst [eco_registers $prefixes] {
+    set pin [$inst findITerm $pin_name]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "eco: no register named $prefixes has a connected pin $pin_name"
+  }
+  set buffers [eco_buffer_pins $pins $cell eco_reset_delay]
+  puts "eco: [llength $buffers] $cell ahead of [llength $pins] $pin_name pins"
+}
+
+# Buffer the SRAM outputs that drive long wires
+# Run U's sign-off read 68.67 fF against 64 fF on u_outer_ram2's B_DOUT[13], which drives a 258 um wire
+# to ram_read_data[205], and the route's rounds left it, since the repair of slew and capacitance does
+# not buffer a macro's output. Each SRAM output whose net reads over ECO_MACRO_OUTPUT_CAP (pF, slow
+# corner, with the wires of the last extraction) gets a buffer beside the pin that drives all its loads.
+proc eco_net_capacitance {name corner} {
+  sta::redirect_string_begin
+  report_net -corner $corner -digits 4 [string map {\\ {}} $name]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance:\s+([0-9.]+)(-([0-9.]+))?} $text -> low - high]} {
+    error "eco: no capacitance read for $name: $text"
+  }
+  return [expr {$high ne "" ? $high : $low}]
+}
+
+proc eco_macro_outputs {limit cell tag} {
+  set block [ord::get_db_block]
+  set count 0
+  set checked 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      incr checked
+      set cap [eco_net_capacitance [$net getName] slow]
+      if {$cap <= $limit} {
+        continue
+      }
+      set sta_loads {}
+      foreach load $loads {
+        lappend sta_loads [eco_sta_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -load_pins $sta_loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_macro_out_${tag}_$count -net_name eco_macro_out_net_${tag}_$count
+      puts [format "eco: %s/%s drives %.1f fF: %s put in beside it" [$inst getName] [[$iterm getMTerm] getName] \
+        [expr {$cap * 1000}] $cell]
+      incr count
+    }
+  }
+  if {!$checked} {
+    error "eco: no SRAM output with loads found"
+  }
+  puts "eco: $count of $checked SRAM outputs buffered"
+}
+
 # Delay the clock pins of the tiles that arrive earliest
 # Run Q's flat clock skew read -0.614 and -0.620 ns in the shift mode on the reset paths from rst_n into
 # the configuration clock gates of tiles 2 and 3, whose clock pins arrive 0.05 ns before tile 0's (2.13
@@ -170,10 +399,8 @@ proc eco_delay_tiles {tiles cell} {
     insert_buffer -buffer_cell $cell -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_tile_clock_$index -net_name eco_tile_clock_net_$index
-    set new_net [[ord::get_db_block] findNet eco_tile_clock_net_$index]
-    if {$new_net ne "NULL"} {
-      $new_net setSigType CLOCK
-    }
+    set net [eco_mark_clock [sta::sta_to_db_pin $pin]]
+    puts "eco: $tile clock pin now on [$net getName], driven by [[[eco_driver $net] getInst] getName]"
     puts "eco: $tile clock now [eco_clock_arrival $tile/clk] (new nets without wires)"
     incr index
   }
@@ -184,6 +411,18 @@ if {[info exists ::env(ECO_EARLY_CLOCK_REGISTERS)] && $::env(ECO_EARLY_CLOCK_REG
 }
 if {[info exists ::env(ECO_DELAY_TILES)] && $::env(ECO_DELAY_TILES) ne ""} {
   eco_delay_tiles $::env(ECO_DELAY_TILES) $::env(ECO_DELAY_TILE_CELL)
+}
+if {[info exists ::env(ECO_LATE_CLOCK_REGISTERS)] && $::env(ECO_LATE_CLOCK_REGISTERS) ne ""} {
+  eco_late_clock $::env(ECO_LATE_CLOCK_REGISTERS) $::env(ECO_LATE_CLOCK_STAGES) $::env(ECO_LATE_CLOCK_CELL)
+}
+if {[info exists ::env(ECO_EARLY_PIN_LATE)] && $::env(ECO_EARLY_PIN_LATE) ne ""} {
+  eco_early_pins $::env(ECO_EARLY_PIN_LATE) $::env(ECO_EARLY_PIN_CELL) $::env(ECO_EARLY_PIN_MOST)
+}
+if {[info exists ::env(ECO_RESET_DELAY_REGISTERS)] && $::env(ECO_RESET_DELAY_REGISTERS) ne ""} {
+  eco_reset_delay $::env(ECO_RESET_DELAY_REGISTERS) $::env(ECO_RESET_DELAY_PIN) $::env(ECO_RESET_DELAY_CELL)
+}
+if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)] && $::env(ECO_MACRO_OUTPUT_CAP) ne ""} {
+  eco_macro_outputs $::env(ECO_MACRO_OUTPUT_CAP) $::env(ECO_MACRO_OUTPUT_CELL) edit
 }
 
 # Antenna violations that the route's repair left
@@ -464,6 +703,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   if {[dict get $status antenna] > 0} {
     eco_repair_antennas $reports/${stage}_antennas_round$round.txt $::env(ECO_ANTENNA_RATIO) $::env(ECO_ANTENNA_BUFFERS)
+  }
+  if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)] && $::env(ECO_MACRO_OUTPUT_CAP) ne ""} {
+    eco_macro_outputs $::env(ECO_MACRO_OUTPUT_CAP) $::env(ECO_MACRO_OUTPUT_CELL) round$round
   }
   repair_design -slew_margin $::env(ECO_POST_DESIGN_MARGIN) -cap_margin $::env(ECO_POST_DESIGN_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100

@@ -182,8 +182,35 @@ TOP_ECO3_EARLY_CLOCK_CELL := sg13g2_buf_8
 # 0.02 ns past the skew limit from rst_n in the shift mode (run Q). With the two buffers in, run Q's
 # worst setup and TNS at the slow corner stayed at -0.436 and -1.191 ns (a session of its own on Q's
 # sign-off parasitics).
-TOP_ECO3_DELAY_TILES := u_tile2 u_tile3
+# Run U, with tiles 2 and 3 so delayed, read -0.610 and -0.622 ns on the same paths into tiles 0 and 1
+# (flat clock skew, shift mode, slow corner), where the clock pins of tiles 0 and 1 were now the early
+# ones; the four tiles' registers arrived within 3.656 to 4.089 ns. All four tiles therefore get the
+# buffer: the mean arrival over all registers, which the port-launched paths count from, moves by about
+# 0.74 of the tiles' delay, so that each tile's gates gain about 0.25 of it. Flat timing of run U had
+# 0.128 ns of hold at the fast corner and 0.177 ns of setup at the slow corner at least on the paths into
+# and out of tiles 0 and 1.
+TOP_ECO3_DELAY_TILES := u_tile0 u_tile1 u_tile2 u_tile3
 TOP_ECO3_DELAY_TILE_CELL := sg13g2_buf_2
+# Registers (names' beginnings, one register each) whose clock gets a chain of buffers of this many
+# stages, as useful skew for their long paths from the lane inputs (see the script for run U's figures).
+TOP_ECO3_LATE_CLOCK_REGISTERS := start_number[0] start_number[1] start_number[3]
+TOP_ECO3_LATE_CLOCK_STAGES := 4
+TOP_ECO3_LATE_CLOCK_CELL := sg13g2_buf_2
+# The top's register clock pins whose late arrival at the slow corner lies under this (ns, on the
+# stage's input, both corners loaded) get one buffer on their leaf net. On run U's input, 3.70 ns took 65
+# pins, among them all 25 that run U's flat clock skew measured under 3.56 ns (mean of early and late
+# arrival); 3.74 ns would take 281. More than TOP_ECO3_EARLY_PIN_MOST pins stop the stage.
+TOP_ECO3_EARLY_PIN_LATE := 3.70
+TOP_ECO3_EARLY_PIN_CELL := sg13g2_buf_2
+TOP_ECO3_EARLY_PIN_MOST := 120
+# The reset synchronizer's reset pins get a delay cell for removal in the shift mode (see the script).
+TOP_ECO3_RESET_DELAY_REGISTERS := u_reset_sync.
+TOP_ECO3_RESET_DELAY_PIN := RESET_B
+TOP_ECO3_RESET_DELAY_CELL := sg13g2_dlygate4sd1_1
+# SRAM outputs whose nets read over this capacitance (pF, slow corner; the SRAM's limit is 0.064 pF) get a
+# buffer beside the pin, before the route and in each round on it.
+TOP_ECO3_MACRO_OUTPUT_CAP := 0.048
+TOP_ECO3_MACRO_OUTPUT_CELL := sg13g2_buf_4
 # 1 routes the whole design again after the edits; 0 routes only the changed nets, which does not serve
 # with this tool version (see the script).
 TOP_ECO3_REROUTE_ALL := 1
