@@ -201,7 +201,12 @@ TOP_ECO3_LATE_CLOCK_CELL := sg13g2_buf_2
 # pins, among them all 25 that run U's flat clock skew measured under 3.56 ns (mean of early and late
 # arrival); 3.74 ns would take 281. More than TOP_ECO3_EARLY_PIN_MOST pins stop the stage.
 TOP_ECO3_EARLY_PIN_LATE := 3.70
-TOP_ECO3_EARLY_PIN_CELL := sg13g2_buf_2
+# Run X gave these pins an sg13g2_buf_2, and sign-off's clock slew check failed at the typical corner on 12
+# pins behind three of them, each driving 6 registers (171.78 ps against 150). With sg13g2_buf_4 in their
+# place, in a session on run X's final database and sign-off parasitics, the worst slew at the top's
+# register clock pins at the slow corner fell from 0.285 to 0.198 ns, and the earliest clock pin stayed
+# where it was (3.559 ns, a register without such a buffer).
+TOP_ECO3_EARLY_PIN_CELL := sg13g2_buf_4
 TOP_ECO3_EARLY_PIN_MOST := 120
 # The reset synchronizer's reset pins get a delay cell for removal in the shift mode (see the script).
 TOP_ECO3_RESET_DELAY_REGISTERS := u_reset_sync.
