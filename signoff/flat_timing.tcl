@@ -11,15 +11,22 @@ puts "flat_timing: mode $mode, corner $corner"
 puts "flat_timing: top from $top_run, tile from $tile_run"
 
 # Read the corner's views
-# The SRAM views come from the kit's own folder, because the platform's copy of the 256x48 view gives its
-# outputs a max_capacitance in farads.
+# The standard cells' views are those that the flow and sign-off read, from FLAT_CELL_DIR (the platform's
+# lib folder, revision 0.1.3 of the cell library). Until run X the check read the kit's own copy, revision
+# 0.1.4, whose cells are a few percent slower at the slow corner: on run X it read setup -0.080 ns on
+# crossing_ready, where sign-off read +0.089 ns on the same path, and hold -0.011 ns at the fast corner
+# against sign-off's +0.041 ns. The SRAM views come from the kit's own folder, because the platform's copy
+# of the 256x48 view gives its outputs a max_capacitance in farads.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+if {![info exists ::env(FLAT_CELL_DIR)] || ![file isdirectory $::env(FLAT_CELL_DIR)]} {
+  error "flat_timing: FLAT_CELL_DIR names no folder of cell views"
+}
 set corners {
   slow {spef slow_1p08V_125C cells slow_1p08V_125C srams slow_1p08V_125C}
   fast {spef fast_1p32V_m40C cells fast_1p32V_m40C srams fast_1p32V_m55C}
 }
 set views [dict get $corners $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views cells].lib
+read_liberty $::env(FLAT_CELL_DIR)/sg13g2_stdcell_[dict get $views cells].lib
 foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_[dict get $views srams].lib
 }
