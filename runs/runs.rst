@@ -207,6 +207,20 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router and sign-off DRC)
      - 711,050 (sign-off)
      - ``stub_finder_route.rst``
+   * - top run X: closing ECO with useful skew on ``start_number``, all four
+       tile clocks delayed, early clock pins delayed, a reset delay cell and
+       SRAM output buffers
+     - ``stub_finder``
+     - 29c21c6 (RTL), b05b135 (flow)
+     - GDS and full sign-off (``SIGNOFF FAIL``: clocks, clock-pin slew at the
+       typical corner; open: goals)
+     - +0.089 (sign-off and flow's final report, slow corner alone)
+     - 0 (sign-off)
+     - +0.041 (sign-off, fast corner); removal passes
+     - 0
+     - 0 (router and sign-off DRC)
+     - 711,205 (sign-off)
+     - ``stub_finder_route.rst``
    * - tile run C: clean rebuild of run R
      - ``stub_tile``
      - f490308 (RTL), d76cb0f (flow, tile files as in 31954c9)
