@@ -221,6 +221,19 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router and sign-off DRC)
      - 711,205 (sign-off)
      - ``stub_finder_route.rst``
+   * - top run Y: run X's closing ECO with ``sg13g2_buf_4`` at the early
+       clock pins
+     - ``stub_finder``
+     - 29c21c6 (RTL), 40ba62f (flow)
+     - GDS and full sign-off (``SIGNOFF OPEN``: goals only, whose locked
+       limit misstates the requirement)
+     - +0.070 (sign-off and flow's final report, slow corner alone)
+     - 0 (sign-off)
+     - +0.041 (sign-off, fast corner); removal passes
+     - 0
+     - 0 (router and sign-off DRC)
+     - 711,455 (sign-off)
+     - ``stub_finder_route.rst``
    * - tile run C: clean rebuild of run R
      - ``stub_tile``
      - f490308 (RTL), d76cb0f (flow, tile files as in 31954c9)

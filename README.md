@@ -12,7 +12,7 @@ hardened tile (`stub_tile`) and ten SRAM macros.
 
 ![routed top](runs/stub_finder_routed.png)
 
-The picture shows the routed top of run X: the ten SRAMs in two rows of five
+The picture shows the routed top of run Y: the ten SRAMs in two rows of five
 columns, the top's logic in the bands between them and above the tiles, and
 the four tiles along the south edge with 20.16 um channels between them. It
 is drawn by `flow/common/image.py` from the final DEF.
@@ -21,24 +21,20 @@ is drawn by `flow/common/image.py` from the final DEF.
 
 The tile is **signed off**: `signoff` on tile run R ends in
 `SIGNOFF PASS stub_tile` (28 passed), and tile run C, rebuilt from an empty
-folder, wrote the same final DEF. The whole design is **not signed off**:
-the top (run X, the closing ECO on run Q's route) ends in
-`SIGNOFF FAIL stub_finder (not signed off): 28 passed; failed: clocks; open:
-goals`. Setup (+0.089 ns), hold (+0.041 ns), reset removal, slew and
-capacitance, antennas, DRC, LVS, the routing rules, IR drop, port buffers,
-equivalence and the benches on the routed netlist pass. The one failing
-check is the clock-pin slew at the typical corner: 12 of 5,536 register
-clock pins read 171.78 ps against 150, behind three buffers that the
-closing ECO added to delay early clock pins; the stage now adds a larger
-buffer there, and the top has not been rebuilt with it. It stands in
-`signoff/pending`, as does the throughput goal, whose locked limit misstates
-the requirement; with that pending row, `signoff run --only clocks` on run
-X reads the clocks check as open. Both levels are routed to GDS at full
-size, and both have a
-full `signoff` run on record (figures in `runs/signoff.csv`). The project's
-own checks pass on run X: flat timing in both modes at both corners, clock
-skew (spread 0.570 ns against 0.6 at the slow corner), scan shift, the
-four-state check and the floorplan check.
+folder, wrote the same final DEF. The top (run Y, the closing ECO on run Q's
+route) ends in `SIGNOFF OPEN stub_finder (not signed off): 29 passed; open:
+goals`: every check passes except the throughput goal, whose locked limit
+(548.0 Mhits/s) misstates the requirement, since one hit per tile per cycle
+at the specified 7.30 ns is 547.95 Mhits/s, which the design reaches. So the
+whole design is **not signed off**, and stands open on that one item alone,
+listed in `signoff/pending`. Setup (+0.070 ns), hold (+0.041 ns), reset
+removal, slew and capacitance, clock-pin slew, antennas, DRC, LVS, the
+routing rules, IR drop, port buffers, equivalence and the benches on the
+routed netlist pass. Both levels are routed to GDS at full size, and both
+have a full `signoff` run on record (figures in `runs/signoff.csv`). The
+project's own checks pass on run Y: flat timing in both modes at both
+corners, clock skew (spread 0.551 ns against 0.6 at the slow corner), scan
+shift, the four-state check and the floorplan check.
 
 RTL freeze was declared at commit `f490308`. One change came after it, with
 the reason that the freeze asks for: commit `29c21c6` reads a candidate
@@ -46,33 +42,34 @@ crossing through a whole element in `rtl/top/crossing_writer.sv`, because
 Icarus Verilog 13 could not compile the top for the project's four-state
 check; the benches, coverage and mutants pass on it, and so does the check.
 
-Run X was made by the flow of commit `b05b135` from run Q's route after the
+Run Y was made by the flow of commit `40ba62f` from run Q's route after the
 second ECO, whose stages that flow leaves unchanged (see
-`runs/stub_finder_route.rst`). The flat timing check read the kit's newer
-standard-cell Liberty until run X, and now reads the same views as the flow
-and sign-off.
+`runs/stub_finder_route.rst`). Run X, the same ECO with smaller buffers at
+the early clock pins, failed only the clock-pin slew check. The flat timing
+check read the kit's newer standard-cell Liberty until run X, and now reads
+the same views as the flow and sign-off.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | tile setup, slow corner, 5% OCV, 0.22 ns uncertainty | worst slack >= 0 | +0.029 ns | tile run R, sign-off | 31954c9 |
 | tile hold, every corner | >= 0 | +0.061 ns (fast corner) | tile run R, sign-off | 31954c9 |
-| top setup, slow corner | worst slack >= 0 | +0.089 ns (`crossing_ready`) | top run X, sign-off | b05b135 |
-| top hold, every corner | >= 0 | +0.041 ns worst (fast corner, both modes), +0.078 ns typical, +0.120 ns slow; reset removal passes | top run X, sign-off | b05b135 |
-| flat timing, tile-to-tile and top-to-tile paths | >= 0 | passes in both modes at both corners: all 39 boundary groups (readout stages, both link directions, stub, feed, configuration, reset, scan), worst setup +0.089 ns, worst hold +0.041 ns; see `runs/flat_timing.txt` | own flat timing on tile R and top X | b05b135 |
-| skew, tile-to-tile included | <= 0.6 ns | spread over all 20,994 clock pins 0.570 ns slow, 0.280 ns fast; every boundary group passes in both modes, the closest the shift-mode reset paths into tile 2 (-0.584 ns) | own clock skew on tile R and top X | b05b135 |
-| clock-pin slew | 150 ps (sign-off, typical corner) | 171.78 ps on 12 of 5,536 top register clock pins (fails) | top run X, sign-off | b05b135 |
-| scan | 2 chains per tile, 12 at the top | every chain of both routed netlists shifts its pattern through | own scan shift on tile R and top X | b05b135 |
+| top setup, slow corner | worst slack >= 0 | +0.070 ns (writer 0's `lane_resync`) | top run Y, sign-off | 40ba62f |
+| top hold, every corner | >= 0 | +0.041 ns worst (fast corner, both modes), +0.083 ns typical, +0.098 ns slow; reset removal passes | top run Y, sign-off | 40ba62f |
+| flat timing, tile-to-tile and top-to-tile paths | >= 0 | passes in both modes at both corners: all 39 boundary groups (readout stages, both link directions, stub, feed, configuration, reset, scan), worst setup +0.070 ns, worst hold +0.041 ns; see `runs/flat_timing.txt` | own flat timing on tile R and top Y | 40ba62f |
+| skew, tile-to-tile included | <= 0.6 ns | spread over all 20,994 clock pins 0.551 ns slow, 0.278 ns fast; every boundary group passes in both modes, the closest the shift-mode reset paths into tile 2 (-0.586 ns) | own clock skew on tile R and top Y | 40ba62f |
+| clock-pin slew | 150 ps (sign-off, typical corner) | 138.74 ps worst over the top's 5,536 register clock pins | top run Y, sign-off | 40ba62f |
+| scan | 2 chains per tile, 12 at the top | every chain of both routed netlists shifts its pattern through | own scan shift on tile R and top Y | 40ba62f |
 | peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | 29c21c6 |
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | f490308 |
 | tile cells | about 30,000 planned | 20,278 logic cells without buffers and ties (22,138 with them), against the sign-off bar of 45,000 | tile sign-off, size | f490308 |
 | top's own cells | about 26,000 planned | 24,035 logic cells without buffers and ties (26,271 with them), against the sign-off bar of 39,000 | top sign-off, size | 29c21c6 |
 | tile utilization | 50% | 53.1% placed | own floorplan check on tile R | 2ddbc83 |
-| channels between tiles | <= 25 um | 20.16 um | own floorplan check on top X | b05b135 |
-| outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top run X | b05b135 |
-| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.07%, with each supply held ideal over its pin shapes | tile run R, top run X, sign-off | b05b135 |
-| power | | tile 19.8 mW, top 148.5 mW (activity from a bench run without cell delays, glitches left out) | tile run R, top run X, sign-off | b05b135 |
-| DRC and LVS | clean | tile clean in both; top DRC clean, LVS clean with the tiles as black boxes linked to the tile's own sign-off | tile run R, top run X, sign-off | b05b135 |
-| antennas | ratio <= 200 | tile and top clean | tile run R, top run X, sign-off | b05b135 |
+| channels between tiles | <= 25 um | 20.16 um | own floorplan check on top Y | 40ba62f |
+| outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top run Y | 40ba62f |
+| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.071%, with each supply held ideal over its pin shapes | tile run R, top run Y, sign-off | 40ba62f |
+| power | | tile 19.8 mW, top 148.5 mW (activity from a bench run without cell delays, glitches left out) | tile run R, top run Y, sign-off | 40ba62f |
+| DRC and LVS | clean | tile clean in both; top DRC clean, LVS clean with the tiles as black boxes linked to the tile's own sign-off | tile run R, top run Y, sign-off | 40ba62f |
+| antennas | ratio <= 200 | tile and top clean | tile run R, top run Y, sign-off | 40ba62f |
 
 The peak throughput target is 4 x 137 MHz, but at the specified period of
 7.30 ns one hit per tile per cycle is 547.95 Mhits/s, which the design
@@ -93,24 +90,19 @@ Closed:
 - the tile: `SIGNOFF PASS` on run R;
 - the tile's repeatability: tile run C, a clean rebuild, wrote a final DEF
   with the same checksum as run R;
-- at the top (run X): setup and hold at every corner in both modes, reset
-  removal, slew and capacitance, detailed routing without violations, DRC,
+- at the top (run Y): setup and hold at every corner in both modes, reset
+  removal, slew and capacitance, clock-pin slew, detailed routing without violations, DRC,
   LVS, the routing rules, antennas, IR drop, port buffers on every port,
   equivalence and the benches on the routed netlist;
-- flat timing and clock skew across the hierarchy on run X, in both modes
+- flat timing and clock skew across the hierarchy on run Y, in both modes
   at both corners;
 - the scan shift through all chains of both routed netlists;
 - the four-state reset check of both levels.
 
 Open:
 
-- the top's clock-pin slew at the typical corner: 171.78 ps against 150 on
-  12 register clock pins behind three `sg13g2_buf_2` that the closing ECO
-  put ahead of early clock pins; the stage now uses `sg13g2_buf_4` there
-  (commit `40ba62f`), which a session on run X's database measured at
-  0.198 ns worst at the slow corner over all the top's register clock pins;
-  the top has not been rebuilt with it;
-- the throughput goal, which the locked limit misstates.
+- the throughput goal, which the locked limit misstates (547.9 Mhits/s
+  measured, 547.95 possible at the specified period, 548.0 locked).
 
 Known weaknesses that no check has failed yet:
 
@@ -123,13 +115,15 @@ Known weaknesses that no check has failed yet:
   `sg13g2_a221oi_1` and an `sg13g2_nor4_2` driving about 50 fF each;
 - under the kit's own standard-cell Liberty (revision 0.1.4, newer than the
   platform's 0.1.3 that the flow and sign-off read), flat timing of run X
-  reads setup -0.080 ns on `crossing_ready` and hold -0.011 ns at the fast
-  corner; the margins hold only for the views that sign-off uses;
+  read setup -0.080 ns on `crossing_ready` and hold -0.011 ns at the fast
+  corner; run Y was not timed with it; the margins hold only for the views
+  that sign-off uses;
 - the four tile clock pins are driven by `sg13g2_buf_2` with 0.34 ns of slew
-  at the slow corner; sign-off's clock-slew check counts register pins only,
-  and the tile's Liberty limit on that pin is met;
-- clock skew passes with 0.030 ns to spare on the spread (0.570 ns), and the
-  shift-mode reset paths into tile 2 with 0.016 ns (-0.584 ns);
+  at the slow corner (run X's database; run Y has the same buffers);
+  sign-off's clock-slew check counts register pins only, and the tile's
+  Liberty limit on that pin is met;
+- clock skew passes with 0.049 ns to spare on the spread (0.551 ns), and the
+  shift-mode reset paths into tile 2 with 0.014 ns (-0.586 ns);
 - the closing ECO's own status times `scan_en` and `test_mode` free and
   reads -0.406 ns on `rst_n` through the test-mode reset bypass into the
   tiles' `rst_n` under the functional SDC's 3.0 ns bound, a path that neither
