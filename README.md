@@ -118,6 +118,13 @@ Known weaknesses that no check has failed yet:
   read setup -0.080 ns on `crossing_ready` and hold -0.011 ns at the fast
   corner; run Y was not timed with it; the margins hold only for the views
   that sign-off uses;
+- a probe with a stricter copy of the kit's antenna deck (diodes of 0.16 um2
+  or less and drivers joined only by a higher metal not counted) found one
+  gate in run Y's GDS at a cumulative ratio of 320 against 200, inside tile
+  2 near its north edge, probably behind `u_tile2/scan_in[1]`, and two SRAM
+  inputs at 217 and 208; the sign-off's antenna check and the kit's own
+  deck pass them, and the tile's GDS alone is clean under the same probe
+  (`runs/stub_finder_route.rst`);
 - the four tile clock pins are driven by `sg13g2_buf_2` with 0.34 ns of slew
   at the slow corner (run X's database; run Y has the same buffers);
   sign-off's clock-slew check counts register pins only, and the tile's
@@ -170,6 +177,7 @@ Murphi models need `rumur`.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile`, `make top` | the physical flow of each level |
 | `make own-checks` | the project's own sign-off scripts on the latest runs |
+| `make own-flat-summary` | writes `runs/flat_timing.txt` from the flat timing logs of `make own-checks` |
 | `make signoff` | rebuilds every level, runs `signoff` on each and the project's own checks |
 
 `build/` holds every generated file and is not committed.
