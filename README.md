@@ -121,7 +121,8 @@ Known weaknesses that no check has failed yet:
 - a probe with a stricter copy of the kit's antenna deck (diodes of 0.16 um2
   or less and drivers joined only by a higher metal not counted) found one
   gate in run Y's GDS at a cumulative ratio of 320 against 200, inside tile
-  2 near its north edge, probably behind `u_tile2/scan_in[1]`, and two SRAM
+  2 near its north edge, probably behind `u_tile2/scan_in[1]`, whose 900 um
+  net is protected only by an `sg13g2_antennanp` beside the pin, and two SRAM
   inputs at 217 and 208; the sign-off's antenna check and the kit's own
   deck pass them, and the tile's GDS alone is clean under the same probe
   (`runs/stub_finder_route.rst`);
