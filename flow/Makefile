@@ -307,7 +307,8 @@ $(TILE_BUILD)/$(TILE).gds: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/common/stream
 # loaded every view takes the slow corner's clock to output. The views come from the final database with
 # extracted wires, through constraints without port drivers.
 TILE_VIEW_STAGE ?= 10_final
-TILE_VIEWS := $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_slow.lib $(TILE_BUILD)/$(TILE)_typ.lib $(TILE_BUILD)/$(TILE)_fast.lib
+TILE_VIEWS := $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_slow.lib $(TILE_BUILD)/$(TILE)_typ.lib $(TILE_BUILD)/$(TILE)_fast.lib \
+  $(TILE_BUILD)/$(TILE)_antenna.txt
 
 tile-views: $(TILE_VIEWS) $(TILE_BUILD)/$(TILE).v
 
@@ -329,6 +330,12 @@ $(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(ROOT)/flow/t
 $(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(ROOT)/flow/tile/views.tcl
 	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) CLOCK_TREE_BUILT=1 CORNERS=slow VIEW_LEF=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/tile/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_lef.log
+
+# Antenna view: the gate, diffusion and wire areas behind each signal pin, which the tile's abstract
+# lacks (flow/tile/antenna_view.py); the top's closing ECO reads it.
+$(TILE_BUILD)/$(TILE)_antenna.txt: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/tile/antenna_view.py
+	cd $(ROOT) && $(PYTHON) flow/tile/antenna_view.py $(TILE_BUILD)/10_final.def $(SC_LEF) $(TECH_LEF) $@.new
+	mv $@.new $@
 
 # Early views for the top
 # The same views from the tile's global route, with estimated wires, on which the top is placed, clocked

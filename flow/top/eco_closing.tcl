@@ -425,15 +425,34 @@ if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)] && $::env(ECO_MACRO_OUTPUT_CAP) ne
   eco_macro_outputs $::env(ECO_MACRO_OUTPUT_CAP) $::env(ECO_MACRO_OUTPUT_CELL) edit
 }
 
+# Antenna values for the tiles' pins
+# The tile's abstract has no antenna values, and a top wire that ends on a tile input went unseen: a probe
+# of run Y's GDS with a stricter copy of the kit's antenna deck (diodes and drivers counted only where a
+# layer at or below the wire joins them) read a cumulative ratio of 320 on the gate behind
+# u_tile2/scan_in[0], whose 150 um Metal4 stub from the pin reached the rest of the net, its driver and
+# its diode beside the pin only through Metal5. From here on, the checker and the repairs below see the
+# tile's gate and diffusion areas (flow/top/tile_antenna.tcl, from the tile's antenna view).
+source flow/top/tile_antenna.tcl
+tile_antenna_load stub_tile $::env(TILE_ANTENNA_VIEW) $::env(TILE_ANTENNA_LIMIT) $::env(TILE_ANTENNA_FLOOR)
+
 # Antenna violations that the route's repair left
 # In run Q the route's three rounds of repair left three nets over the ratio of 200: two lane inputs on
 # Metal3 at the inputs of their port buffers (215.1 and 207.6), whose diodes the repair had placed 35 to
 # 80 um away and joined on Metal4, and a register output on Metal2 at a scan data input (247.8). The ratio
 # is the wire's area over the gate area of the pin. A buffer at the pin is resized to the first size whose
 # input brings the ratio under ECO_ANTENNA_RATIO; at any other pin a buffer goes in beside the pin, of the
-# first size that does so, and takes the long wire on its input.
-# The gate area of a cell's pin, read from the cell library's LEF (ANTENNAGATEAREA), in um2
+# first size that does so, and takes the long wire on its input. At a tile's pin, that buffer stands just
+# outside the tile beside the pin, and the short net from its output to the pin carries its driver.
+# The gate area of a cell's pin, read from the cell library's LEF (ANTENNAGATEAREA), in um2; that of a
+# tile's pin is the one that tile_antenna_load gave it
 proc eco_gate_area {master pin_name} {
+  if {[$master isBlock]} {
+    set key "[$master getName]/$pin_name"
+    if {![dict exists $::tile_antenna_gates $key]} {
+      error "eco: no gate area for the block pin $key"
+    }
+    return [dict get $::tile_antenna_gates $key]
+  }
   if {![info exists ::eco_gate_areas]} {
     set ::eco_gate_areas [dict create]
     set file [open $::env(SC_LEF)]
@@ -457,6 +476,30 @@ proc eco_gate_area {master pin_name} {
   }
   set key "[$master getName]/$pin_name"
   return [expr {[dict exists $::eco_gate_areas $key] ? [dict get $::eco_gate_areas $key] : 0.0}]
+}
+
+# A place just outside a block beside one of its pins, in database units
+proc eco_beside_block_pin {inst term} {
+  set iterm [$inst findITerm $term]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "eco: no shape for the block pin [$inst getName]/$term"
+  }
+  set box [$inst getBBox]
+  set gap [ord::microns_to_dbu 1.0]
+  set west [expr {$x - [$box xMin]}]
+  set east [expr {[$box xMax] - $x}]
+  set south [expr {$y - [$box yMin]}]
+  set north [expr {[$box yMax] - $y}]
+  set nearest [lindex [lsort -integer [list $west $east $south $north]] 0]
+  if {$nearest == $north} {
+    return [list $x [expr {[$box yMax] + $gap}]]
+  } elseif {$nearest == $west} {
+    return [list [expr {[$box xMin] - 5 * $gap}] $y]
+  } elseif {$nearest == $east} {
+    return [list [expr {[$box xMax] + $gap}] $y]
+  }
+  return [list $x [expr {[$box yMin] - 5 * $gap}]]
 }
 
 proc eco_repair_antennas {report target sizes} {
@@ -521,11 +564,24 @@ proc eco_repair_antennas {report target sizes} {
       foreach size $sizes {
         set new_area [eco_gate_area [$db findMaster $size] A]
         if {$ratio * $area / $new_area < $target} {
-          set sta_pin [eco_sta_pin $inst_name/$term]
-          lassign [$inst getLocation] x y
+          if {[$master isBlock]} {
+            # A block's pin is a bit of a bus port in the timer, named without escapes
+            set sta_pin [get_pins $inst_name/$term]
+            lassign [eco_beside_block_pin $inst $term] x y
+          } else {
+            set sta_pin [eco_sta_pin $inst_name/$term]
+            lassign [$inst getLocation] x y
+          }
+          if {[llength $sta_pin] != 1} {
+            error "eco: the timer has no pin $pin_name"
+          }
+          set old_net [[$inst findITerm $term] getNet]
           insert_buffer -buffer_cell $size -load_pins $sta_pin \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name eco_antenna_$mended -net_name eco_antenna_net_$mended
+          if {[[$inst findITerm $term] getNet] eq $old_net} {
+            error "eco: no buffer went in before $pin_name"
+          }
           puts [format "eco: antenna %s at %.1f: %s put in before %s (%.1f)" $net_name $ratio $size $pin_name \
             [expr {$ratio * $area / $new_area}]]
           set done 1

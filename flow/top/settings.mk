@@ -172,6 +172,13 @@ TOP_ECO3_DESIGN_MARGIN := 25
 # A pin over the antenna ratio gets a buffer input of one of these sizes that brings it under this ratio.
 TOP_ECO3_ANTENNA_RATIO := 170
 TOP_ECO3_ANTENNA_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The tile's antenna view (flow/tile/antenna_view.py) gives the closing ECO's checker the gate and
+# diffusion areas behind the tile's pins (flow/top/tile_antenna.tcl). An input without a diode inside the
+# tile gets its gate area times (limit - internal ratio) / limit, at least the floor: the limit is the
+# kit's cumulative area ratio (ANTENNACUMAREARATIO 200 in the technology LEF).
+TOP_TILE_ANTENNA_VIEW := $(TOP_TILE_FINAL_DIR)/stub_tile_antenna.txt
+TOP_TILE_ANTENNA_LIMIT := 200
+TOP_TILE_ANTENNA_FLOOR := 0.1
 # Feeder 0's configuration address registers (the name's beginning) get their own clock buffer on the
 # net of the tree buffer two levels above their leaf buffer (see the script for run Q's figures).
 TOP_ECO3_EARLY_CLOCK_REGISTERS := u_control.g_feeder[0].u_feeder.cfg_address[

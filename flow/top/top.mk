@@ -308,9 +308,10 @@ $(TOP_BUILD)/12_4_route.md5: FORCE
 # The stage edits the routed design, routes it again, and then repairs and routes in rounds in the same
 # session while the extracted route misses a target (flow/top/eco_closing.tcl). It keeps the edited
 # database before its route as 12_5_eco_edited.odb and each round's route as 12_5_eco_routeN.odb.
-$(TOP_BUILD)/12_5_eco.md5: FORCE
+$(TOP_BUILD)/12_5_eco.md5: FORCE $(TOP_TILE_ANTENNA_VIEW)
 	$(call stamp,flow/common/open.tcl flow/top/eco_closing.tcl flow/common/detail_route.tcl flow/common/extract.tcl \
-	  flow/common/scale_spef.py flow/top/routing_setup.tcl,$(call values,RCX_CAP_SCALE TOP_FREE_PORTS TOP_ROUTE_ITERATIONS \
+	  flow/common/scale_spef.py flow/top/routing_setup.tcl flow/top/tile_antenna.tcl $(TOP_TILE_ANTENNA_VIEW),\
+	  $(call values,TOP_TILE_ANTENNA_LIMIT TOP_TILE_ANTENNA_FLOOR RCX_CAP_SCALE TOP_FREE_PORTS TOP_ROUTE_ITERATIONS \
 	    TOP_ROUTE_THREADS TOP_ECO_ANTENNA_ROUNDS ANTENNA_CELL TOP_ECO3_SETUP_MARGIN TOP_ECO3_HOLD_MARGIN TOP_HOLD_FINE_RANGE \
 	    TOP_HOLD_COARSE_CELLS TOP_ECO3_DESIGN_MARGIN TOP_ECO3_ANTENNA_RATIO TOP_ECO3_ANTENNA_BUFFERS \
 	    TOP_ECO3_EARLY_CLOCK_REGISTERS TOP_ECO3_EARLY_CLOCK_LEVELS TOP_ECO3_EARLY_CLOCK_CELL TOP_ECO3_DELAY_TILES \
@@ -336,10 +337,12 @@ $(TOP_BUILD)/12_5_eco.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS
   ECO_RESET_DELAY_REGISTERS="$(TOP_ECO3_RESET_DELAY_REGISTERS)" ECO_RESET_DELAY_PIN=$(TOP_ECO3_RESET_DELAY_PIN) \
   ECO_RESET_DELAY_CELL=$(TOP_ECO3_RESET_DELAY_CELL) ECO_MACRO_OUTPUT_CAP=$(TOP_ECO3_MACRO_OUTPUT_CAP) \
   ECO_MACRO_OUTPUT_CELL=$(TOP_ECO3_MACRO_OUTPUT_CELL) \
+  TILE_ANTENNA_VIEW=$(TOP_TILE_ANTENNA_VIEW) TILE_ANTENNA_LIMIT=$(TOP_TILE_ANTENNA_LIMIT) \
+  TILE_ANTENNA_FLOOR=$(TOP_TILE_ANTENNA_FLOOR) \
   MACRO_LIBS_SLOW="$(TOP_FINAL_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_FINAL_MACRO_LIBS_FAST)"
 $(TOP_BUILD)/12_5_eco.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/12_5_eco.odb: $(TOP_BUILD)/12_4_route.odb $(TOP_BUILD)/12_5_eco.md5 $(TOP_FINAL_TILE_LIB_SLOW) \
-  $(TOP_FINAL_TILE_LIB_FAST)
+  $(TOP_FINAL_TILE_LIB_FAST) $(TOP_TILE_ANTENNA_VIEW)
 	$(call run_openroad,flow/top/eco_closing.tcl)
 
 # Fill and final database
