@@ -385,6 +385,57 @@ proc eco_macro_outputs {limit cell tag} {
   puts "eco: $count of $checked SRAM outputs buffered"
 }
 
+# Buffer the drivers that the repair of capacitance leaves over their limit
+# Run Z's route read stub_ram_write_data[27]$_DFF_P_/Q at 302.5 fF against the flop's 300 fF at the
+# slow corner (sign-off): the router took its net 1.4 mm round a crowded band of Metal5 to a feedthrough
+# buffer. Each round's repair_design found the pin and inserted no buffer on it, and the pin stayed
+# over for all three rounds. Each driver that the timer lists over its capacitance limit, on the wires
+# of the last extraction, gets a buffer beside it that takes all its loads; SRAM outputs have their own
+# step above, and a tile's outputs are left to the tile.
+proc eco_capacitance_drivers {cell tag} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set cut [string last / $name]
+    set inst_name [string range $name 0 [expr {$cut - 1}]]
+    set term [string range $name [expr {$cut + 1}] end]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: capacitance violator $name names no instance"
+    }
+    if {[[$inst getMaster] isBlock]} {
+      puts "eco: capacitance violator $name is a macro's pin, left to its own step"
+      continue
+    }
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      error "eco: capacitance violator $name is no driver with a net"
+    }
+    set sta_loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend sta_loads [eco_sta_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins $sta_loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_cap_${tag}_$count -net_name eco_cap_net_${tag}_$count
+    puts "eco: $name over its capacitance limit: $cell put in beside it for [llength $sta_loads] loads"
+    incr count
+  }
+  puts "eco: $count capacitance violators buffered"
+}
+
 # Delay the clock pins of the tiles that arrive earliest
 # Run Q's flat clock skew read -0.614 and -0.620 ns in the shift mode on the reset paths from rst_n into
 # the configuration clock gates of tiles 2 and 3, whose clock pins arrive 0.05 ns before tile 0's (2.13
@@ -762,6 +813,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)] && $::env(ECO_MACRO_OUTPUT_CAP) ne ""} {
     eco_macro_outputs $::env(ECO_MACRO_OUTPUT_CAP) $::env(ECO_MACRO_OUTPUT_CELL) round$round
+  }
+  if {[dict get $status capacitance] > 0} {
+    eco_capacitance_drivers $::env(ECO_CAPACITANCE_CELL) round$round
   }
   repair_design -slew_margin $::env(ECO_POST_DESIGN_MARGIN) -cap_margin $::env(ECO_POST_DESIGN_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100

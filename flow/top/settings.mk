@@ -223,6 +223,8 @@ TOP_ECO3_RESET_DELAY_CELL := sg13g2_dlygate4sd1_1
 # buffer beside the pin, before the route and in each round on it.
 TOP_ECO3_MACRO_OUTPUT_CAP := 0.048
 TOP_ECO3_MACRO_OUTPUT_CELL := sg13g2_buf_4
+# In the rounds, a driver left over its capacitance limit gets a buffer of this cell beside it.
+TOP_ECO3_CAPACITANCE_CELL := sg13g2_buf_4
 # 1 routes the whole design again after the edits; 0 routes only the changed nets, which does not serve
 # with this tool version (see the script).
 TOP_ECO3_REROUTE_ALL := 1
