@@ -234,6 +234,19 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router and sign-off DRC)
      - 711,455 (sign-off)
      - ``stub_finder_route.rst``
+   * - top run Z: run Y's closing ECO with the tile's antenna values
+       (buffers beside tile pins over the ratio)
+     - ``stub_finder``
+     - 29c21c6 (RTL), 40575ff (flow)
+     - GDS and full sign-off (``SIGNOFF FAIL``: electrical, one flop output
+       at 302.5 fF against 300; open: goals)
+     - +0.061 (sign-off and flow's final report, slow corner alone)
+     - 0 (sign-off)
+     - +0.041 (sign-off, fast corner); removal passes
+     - 0
+     - 0 (router and sign-off DRC); stricter antenna probe: worst 216.9
+     - 710,984 (sign-off)
+     - ``stub_finder_route.rst``
    * - tile run C: clean rebuild of run R
      - ``stub_tile``
      - f490308 (RTL), d76cb0f (flow, tile files as in 31954c9)
