@@ -247,6 +247,18 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router and sign-off DRC); stricter antenna probe: worst 216.9
      - 710,984 (sign-off)
      - ``stub_finder_route.rst``
+   * - top run AA: run Z with the rounds' capacitance step
+     - ``stub_finder``
+     - 29c21c6 (RTL), 37c2aa8 (flow)
+     - GDS and full sign-off (``SIGNOFF OPEN``: goals only, whose locked
+       limit misstates the requirement)
+     - +0.061 (sign-off and flow's final report, slow corner alone)
+     - 0 (sign-off)
+     - +0.041 (sign-off, fast corner); removal passes
+     - 0
+     - 0 (router and sign-off DRC); stricter antenna probe: worst 216.9
+     - 711,013 (sign-off)
+     - ``stub_finder_route.rst``
    * - tile run C: clean rebuild of run R
      - ``stub_tile``
      - f490308 (RTL), d76cb0f (flow, tile files as in 31954c9)

@@ -12,7 +12,7 @@ hardened tile (`stub_tile`) and ten SRAM macros.
 
 ![routed top](runs/stub_finder_routed.png)
 
-The picture shows the routed top of run Y: the ten SRAMs in two rows of five
+The picture shows the routed top of run AA: the ten SRAMs in two rows of five
 columns, the top's logic in the bands between them and above the tiles, and
 the four tiles along the south edge with 20.16 um channels between them. It
 is drawn by `flow/common/image.py` from the final DEF.
@@ -21,19 +21,19 @@ is drawn by `flow/common/image.py` from the final DEF.
 
 The tile is **signed off**: `signoff` on tile run R ends in
 `SIGNOFF PASS stub_tile` (28 passed), and tile run C, rebuilt from an empty
-folder, wrote the same final DEF. The top (run Y, the closing ECO on run Q's
+folder, wrote the same final DEF. The top (run AA, the closing ECO on run Q's
 route) ends in `SIGNOFF OPEN stub_finder (not signed off): 29 passed; open:
 goals`: every check passes except the throughput goal, whose locked limit
 (548.0 Mhits/s) misstates the requirement, since one hit per tile per cycle
 at the specified 7.30 ns is 547.95 Mhits/s, which the design reaches. So the
 whole design is **not signed off**, and stands open on that one item alone,
-listed in `signoff/pending`. Setup (+0.070 ns), hold (+0.041 ns), reset
+listed in `signoff/pending`. Setup (+0.061 ns), hold (+0.041 ns), reset
 removal, slew and capacitance, clock-pin slew, antennas, DRC, LVS, the
 routing rules, IR drop, port buffers, equivalence and the benches on the
 routed netlist pass. Both levels are routed to GDS at full size, and both
 have a full `signoff` run on record (figures in `runs/signoff.csv`). The
-project's own checks pass on run Y: flat timing in both modes at both
-corners, clock skew (spread 0.551 ns against 0.6 at the slow corner), scan
+project's own checks pass on run AA: flat timing in both modes at both
+corners, clock skew (spread 0.589 ns against 0.6 at the slow corner), scan
 shift, the four-state check and the floorplan check.
 
 RTL freeze was declared at commit `f490308`. One change came after it, with
@@ -42,34 +42,39 @@ crossing through a whole element in `rtl/top/crossing_writer.sv`, because
 Icarus Verilog 13 could not compile the top for the project's four-state
 check; the benches, coverage and mutants pass on it, and so does the check.
 
-Run Y was made by the flow of commit `40ba62f` from run Q's route after the
+Run AA was made by the flow of commit `37c2aa8` from run Q's route after the
 second ECO, whose stages that flow leaves unchanged (see
-`runs/stub_finder_route.rst`). Run X, the same ECO with smaller buffers at
-the early clock pins, failed only the clock-pin slew check. The flat timing
-check read the kit's newer standard-cell Liberty until run X, and now reads
-the same views as the flow and sign-off.
+`runs/stub_finder_route.rst`). Its closing ECO gives the checker the tile's
+antenna values (gate, diode and driver areas behind each tile pin, from the
+tile's own layout), which the tile's abstract lacks, and buffers a tile pin
+over the ratio; a probe with a stricter copy of the kit's antenna deck had
+read a gate inside tile 2 at a ratio of 320 in run Y's GDS, and reads at
+most 216.9 (an SRAM input) in run AA's. Run Z, the same ECO without the
+rounds' capacitance step, failed sign-off on one flop output at 302.5 fF
+against 300 after a routing detour. Run Y (flow `40ba62f`) had the same
+sign-off result as run AA.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | tile setup, slow corner, 5% OCV, 0.22 ns uncertainty | worst slack >= 0 | +0.029 ns | tile run R, sign-off | 31954c9 |
 | tile hold, every corner | >= 0 | +0.061 ns (fast corner) | tile run R, sign-off | 31954c9 |
-| top setup, slow corner | worst slack >= 0 | +0.070 ns (writer 0's `lane_resync`) | top run Y, sign-off | 40ba62f |
-| top hold, every corner | >= 0 | +0.041 ns worst (fast corner, both modes), +0.083 ns typical, +0.098 ns slow; reset removal passes | top run Y, sign-off | 40ba62f |
-| flat timing, tile-to-tile and top-to-tile paths | >= 0 | passes in both modes at both corners: all 39 boundary groups (readout stages, both link directions, stub, feed, configuration, reset, scan), worst setup +0.070 ns, worst hold +0.041 ns; see `runs/flat_timing.txt` | own flat timing on tile R and top Y | 40ba62f |
-| skew, tile-to-tile included | <= 0.6 ns | spread over all 20,994 clock pins 0.551 ns slow, 0.278 ns fast; every boundary group passes in both modes, the closest the shift-mode reset paths into tile 2 (-0.586 ns) | own clock skew on tile R and top Y | 40ba62f |
-| clock-pin slew | 150 ps (sign-off, typical corner) | 138.74 ps worst over the top's 5,536 register clock pins | top run Y, sign-off | 40ba62f |
-| scan | 2 chains per tile, 12 at the top | every chain of both routed netlists shifts its pattern through | own scan shift on tile R and top Y | 40ba62f |
+| top setup, slow corner | worst slack >= 0 | +0.061 ns (feeder 0's `push` into writer 0) | top run AA, sign-off | 37c2aa8 |
+| top hold, every corner | >= 0 | +0.041 ns worst (fast corner, both modes), +0.072 ns typical, +0.120 ns slow; reset removal passes | top run AA, sign-off | 37c2aa8 |
+| flat timing, tile-to-tile and top-to-tile paths | >= 0 | passes in both modes at both corners: all 39 boundary groups (readout stages, both link directions, stub, feed, configuration, reset, scan), worst setup +0.061 ns, worst hold +0.041 ns; see `runs/flat_timing.txt` | own flat timing on tile R and top AA | 37c2aa8 |
+| skew, tile-to-tile included | <= 0.6 ns | spread over all 20,994 clock pins 0.589 ns slow, 0.297 ns fast; every boundary group passes in both modes, the closest the shift-mode reset paths into tile 3 (-0.594 ns) | own clock skew on tile R and top AA | 37c2aa8 |
+| clock-pin slew | 150 ps (sign-off, typical corner) | 129.03 ps worst over the top's 5,536 register clock pins | top run AA, sign-off | 37c2aa8 |
+| scan | 2 chains per tile, 12 at the top | every chain of both routed netlists shifts its pattern through | own scan shift on tile R and top AA | 37c2aa8 |
 | peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | 29c21c6 |
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | f490308 |
 | tile cells | about 30,000 planned | 20,278 logic cells without buffers and ties (22,138 with them), against the sign-off bar of 45,000 | tile sign-off, size | f490308 |
 | top's own cells | about 26,000 planned | 24,035 logic cells without buffers and ties (26,271 with them), against the sign-off bar of 39,000 | top sign-off, size | 29c21c6 |
 | tile utilization | 50% | 53.1% placed | own floorplan check on tile R | 2ddbc83 |
-| channels between tiles | <= 25 um | 20.16 um | own floorplan check on top Y | 40ba62f |
-| outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top run Y | 40ba62f |
-| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.071%, with each supply held ideal over its pin shapes | tile run R, top run Y, sign-off | 40ba62f |
-| power | | tile 19.8 mW, top 148.5 mW (activity from a bench run without cell delays, glitches left out) | tile run R, top run Y, sign-off | 40ba62f |
-| DRC and LVS | clean | tile clean in both; top DRC clean, LVS clean with the tiles as black boxes linked to the tile's own sign-off | tile run R, top run Y, sign-off | 40ba62f |
-| antennas | ratio <= 200 | tile and top clean | tile run R, top run Y, sign-off | 40ba62f |
+| channels between tiles | <= 25 um | 20.16 um | own floorplan check on top AA | 37c2aa8 |
+| outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top run AA | 37c2aa8 |
+| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.071%, with each supply held ideal over its pin shapes | tile run R, top run AA, sign-off | 37c2aa8 |
+| power | | tile 19.8 mW, top 148.4 mW (activity from a bench run without cell delays, glitches left out) | tile run R, top run AA, sign-off | 37c2aa8 |
+| DRC and LVS | clean | tile clean in both; top DRC clean, LVS clean with the tiles as black boxes linked to the tile's own sign-off | tile run R, top run AA, sign-off | 37c2aa8 |
+| antennas | ratio <= 200 | tile and top clean in sign-off; a stricter copy of the kit's deck (a probe, outside sign-off) reads at most 216.9 at an SRAM input in the top's GDS | tile run R, top run AA, sign-off and probe | 37c2aa8 |
 
 The peak throughput target is 4 x 137 MHz, but at the specified period of
 7.30 ns one hit per tile per cycle is 547.95 Mhits/s, which the design
@@ -90,11 +95,11 @@ Closed:
 - the tile: `SIGNOFF PASS` on run R;
 - the tile's repeatability: tile run C, a clean rebuild, wrote a final DEF
   with the same checksum as run R;
-- at the top (run Y): setup and hold at every corner in both modes, reset
+- at the top (run AA): setup and hold at every corner in both modes, reset
   removal, slew and capacitance, clock-pin slew, detailed routing without violations, DRC,
   LVS, the routing rules, antennas, IR drop, port buffers on every port,
   equivalence and the benches on the routed netlist;
-- flat timing and clock skew across the hierarchy on run Y, in both modes
+- flat timing and clock skew across the hierarchy on run AA, in both modes
   at both corners;
 - the scan shift through all chains of both routed netlists;
 - the four-state reset check of both levels.
@@ -116,24 +121,32 @@ Known weaknesses that no check has failed yet:
 - under the kit's own standard-cell Liberty (revision 0.1.4, newer than the
   platform's 0.1.3 that the flow and sign-off read), flat timing of run X
   read setup -0.080 ns on `crossing_ready` and hold -0.011 ns at the fast
-  corner; run Y was not timed with it; the margins hold only for the views
+  corner; runs Y and AA were not timed with it; the margins hold only for the views
   that sign-off uses;
 - a probe with a stricter copy of the kit's antenna deck (diodes of 0.16 um2
-  or less and drivers joined only by a higher metal not counted) found one
-  gate in run Y's GDS at a cumulative ratio of 320 against 200, inside tile
-  2 near its north edge, probably behind `u_tile2/scan_in[1]`, whose 900 um
-  net is protected only by an `sg13g2_antennanp` beside the pin, and two SRAM
-  inputs at 217 and 208; the sign-off's antenna check and the kit's own
-  deck pass them, and the tile's GDS alone is clean under the same probe
-  (`runs/stub_finder_route.rst`);
+  or less and drivers joined only by a higher metal not counted; the copy
+  is made by hand and is not part of the project or of sign-off) reads three
+  gates in run AA's GDS over 200, all SRAM inputs: 216.9 and 214.7 in
+  `u_inner_ram0` and 206.0 in `u_stub_ram0`, under the 220 that may stand.
+  OpenROAD's checker reads the SRAMs' gate areas but not their
+  `ANTENNAPARTIALMETALAREA`, so the flow's repair does not see the SRAMs'
+  own wiring (`runs/stub_finder_route.rst`);
+- the checker sees the tile's antenna values only in the closing ECO: the
+  routes before it protect the tile's inputs by a diode beside each pin,
+  which the router may join through a higher metal. The values reduce the
+  gate area of an input for the tile's own wiring with a floor of a tenth,
+  which is conservative for `cfg_data[7]` (its wiring inside the tile alone
+  reads 206): it took buffers into tiles 2 and 3 that the probe did not ask
+  for;
 - the four tile clock pins are driven by `sg13g2_buf_2` with 0.34 ns of slew
-  at the slow corner (run X's database; run Y has the same buffers);
+  at the slow corner (run X's database; runs Y and AA have the same buffers);
   sign-off's clock-slew check counts register pins only, and the tile's
   Liberty limit on that pin is met;
-- clock skew passes with 0.049 ns to spare on the spread (0.551 ns), and the
-  shift-mode reset paths into tile 2 with 0.014 ns (-0.586 ns);
+- clock skew passes with 0.011 ns to spare on the spread (0.589 ns in run
+  AA, 0.551 in run Y), and the shift-mode reset paths into tile 3 with 0.006
+  ns (-0.594 ns); no step of the closing ECO aims at the spread;
 - the closing ECO's own status times `scan_en` and `test_mode` free and
-  reads -0.406 ns on `rst_n` through the test-mode reset bypass into the
+  reads about -0.4 ns (-0.374 ns in run AA) on `rst_n` through the test-mode reset bypass into the
   tiles' `rst_n` under the functional SDC's 3.0 ns bound, a path that neither
   mode has; its rounds therefore always run to their limit;
 - the global-route and clock-tree stages read the constraints before their
@@ -157,8 +170,12 @@ Known weaknesses that no check has failed yet:
 - the routes before the last ECO keep the short nets between the readout port
   buffers and the tiles out of antenna repair; only the later routes free
   them (`flow/top/eco_route.tcl`, `flow/top/eco_closing.tcl`);
+- the top has not been rebuilt from an empty folder with the flow of
+  `37c2aa8`: runs X to AA start from run Q's route after the second ECO,
+  whose stages that flow leaves unchanged by their content stamps; a whole
+  rebuild of the top takes longer than one working session here;
 - the top's scan chain order comes from run O's placement stages, which runs
-  Q and X took over unchanged (same scripts and inputs), together with their
+  Q, X, Y, Z and AA took over unchanged (same scripts and inputs), together with their
   chain report.
 
 `signoff/pending` lists each miss with its figure. `runs/runs.rst` has the
