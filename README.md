@@ -119,10 +119,10 @@ Known weaknesses that no check has failed yet:
   their input path from the lane ports still runs through an
   `sg13g2_a221oi_1` and an `sg13g2_nor4_2` driving about 50 fF each;
 - under the kit's own standard-cell Liberty (revision 0.1.4, newer than the
-  platform's 0.1.3 that the flow and sign-off read), flat timing of run X
-  read setup -0.080 ns on `crossing_ready` and hold -0.011 ns at the fast
-  corner; runs Y and AA were not timed with it; the margins hold only for the views
-  that sign-off uses;
+  platform's 0.1.3 that the flow and sign-off read), flat timing of run AA
+  read setup -0.043 ns at the slow corner and hold -0.003 ns at the fast
+  corner in both modes (run X: -0.080 and -0.011 ns); the margins hold only
+  for the views that sign-off uses;
 - a probe with a stricter copy of the kit's antenna deck (diodes of 0.16 um2
   or less and drivers joined only by a higher metal not counted; the copy
   is made by hand and is not part of the project or of sign-off) reads three
@@ -172,8 +172,11 @@ Known weaknesses that no check has failed yet:
   them (`flow/top/eco_route.tcl`, `flow/top/eco_closing.tcl`);
 - the top has not been rebuilt from an empty folder with the flow of
   `37c2aa8`: runs X to AA start from run Q's route after the second ECO,
-  whose stages that flow leaves unchanged by their content stamps; a whole
-  rebuild of the top takes longer than one working session here;
+  whose stages that flow leaves unchanged by their content stamps. A
+  rebuild from an empty folder (`build/stub_finder_rb`, flow `37c2aa8`) was
+  started after run AA; its synthesis netlist and its databases from the
+  floorplan to the placement are identical, byte for byte, to those of the
+  run-Q chain; it had not reached the routes when this was written;
 - the top's scan chain order comes from run O's placement stages, which runs
   Q, X, Y, Z and AA took over unchanged (same scripts and inputs), together with their
   chain report.
