@@ -40,6 +40,12 @@ in the repository.
      - ``make views``
      - ``build/stub_tile/stub_tile_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the final tile database, one corner per file
+   * - tile antenna view
+     - ``make views``
+     - ``build/stub_tile/stub_tile_antenna.txt``
+     - gate, diode and driver areas and the wiring inside the tile behind each
+       signal pin, from the final tile DEF (``flow/tile/antenna_view.py``); the
+       abstract has no antenna values, and the top's closing ECO reads this
    * - top netlist
      - ``make -f flow/Makefile top-synth``
      - ``build/stub_finder/synth.v``
@@ -51,8 +57,8 @@ in the repository.
    * - top GDS, LEF
      - ``make -f flow/Makefile top-views``
      - ``build/stub_finder/stub_finder.gds``, ``stub_finder.lef``
-     - routed top with the tiles' layout; top run U, not signed off
-       (``SIGNOFF OPEN``)
+     - routed top with the tiles' layout; top run AA, not signed off
+       (``SIGNOFF OPEN`` on the throughput goal alone, see the README)
    * - SPEF, SDC and routed netlists
      - ``make views``
      - ``build/LEVEL/LEVEL.spef``, ``LEVEL.sdc``, ``LEVEL.v``
