@@ -144,7 +144,12 @@ Known weaknesses that no check has failed yet:
   Liberty limit on that pin is met;
 - clock skew passes with 0.011 ns to spare on the spread (0.589 ns in run
   AA, 0.551 in run Y), and the shift-mode reset paths into tile 3 with 0.006
-  ns (-0.594 ns); no step of the closing ECO aims at the spread;
+  ns (-0.594 ns); no step of the closing ECO aims at the spread, and its
+  step that delays early clock pins measures their arrival on the route
+  before its own, which moves them: the earliest top register
+  (`u_sorter.u_queue.g_entry[5].entry[6]`) arrives at 3.530 ns in run AA,
+  against 3.564 ns for the earliest in run Y, while the latest pins (tile 0's
+  FIFO and `start_number[1]`, behind its useful-skew chain) stand at 4.119 ns;
 - the closing ECO's own status times `scan_en` and `test_mode` free and
   reads about -0.4 ns (-0.374 ns in run AA) on `rst_n` through the test-mode reset bypass into the
   tiles' `rst_n` under the functional SDC's 3.0 ns bound, a path that neither
