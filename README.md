@@ -179,9 +179,14 @@ Known weaknesses that no check has failed yet:
   `37c2aa8`: runs X to AA start from run Q's route after the second ECO,
   whose stages that flow leaves unchanged by their content stamps. A
   rebuild from an empty folder (`build/stub_finder_rb`, flow `37c2aa8`) was
-  started after run AA; its synthesis netlist and its databases from the
-  floorplan to the placement are identical, byte for byte, to those of the
-  run-Q chain; it had not reached the routes when this was written;
+  started after run AA and had not finished when this was written. Its
+  synthesis netlist and its databases from the floorplan to the ties are
+  identical, byte for byte, to those of the run-Q chain, but its placement
+  stage is not: `optimize_mirroring` left two flops of writer 5's
+  descriptors in the other orientation (HPWL 2,682,589.7 against 2,682,588.8
+  um) with the same inputs, scripts and thread count, so the top's flow does
+  not repeat exactly from there on, and a rebuild cannot reproduce run AA's
+  layout bit for bit (the tile's flow did, in tile run C);
 - the top's scan chain order comes from run O's placement stages, which runs
   Q, X, Y, Z and AA took over unchanged (same scripts and inputs), together with their
   chain report.
