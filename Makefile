@@ -12,9 +12,9 @@ CI_OUT := build/ci
 # Checks run on every change
 test: unit bench tile flow-check early floorplan-check
 
-# Run the reference model's unit tests
+# Run the unit tests of the reference model and of the tile's antenna view
 unit:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model flow/tile
 
 # Run the benches, mutants and coverage, the sign-off groups of function, on both levels
 bench:

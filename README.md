@@ -203,7 +203,7 @@ Murphi models need `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: the model's unit tests, both benches with mutants, the tile flow through placement with its setup gate, early sign-off of both levels, and the floorplan check |
+| `make test` | the test command of CI: the unit tests of the model and of the tile's antenna view, both benches with mutants, the tile flow through placement with its setup gate, early sign-off of both levels, and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile`, `make top` | the physical flow of each level |
