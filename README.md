@@ -182,11 +182,13 @@ Known weaknesses that no check has failed yet:
   started after run AA and had not finished when this was written. Its
   synthesis netlist and its databases from the floorplan to the ties are
   identical, byte for byte, to those of the run-Q chain, but its placement
-  stage is not: `optimize_mirroring` left two flops of writer 5's
+  stage was not: `optimize_mirroring` left two flops of writer 5's
   descriptors in the other orientation (HPWL 2,682,589.7 against 2,682,588.8
-  um) with the same inputs, scripts and thread count, so the top's flow does
-  not repeat exactly from there on, and a rebuild cannot reproduce run AA's
-  layout bit for bit (the tile's flow did, in tile run C);
+  um) with the same inputs, scripts and thread count. Two more runs of that
+  stage on the same input gave the run-Q chain's database exactly, so the
+  stage does not always repeat; the cause was not found (the differing run
+  shared the machine with other jobs). The rebuild continues from the
+  matching placement in `build/stub_finder_rc`;
 - the top's scan chain order comes from run O's placement stages, which runs
   Q, X, Y, Z and AA took over unchanged (same scripts and inputs), together with their
   chain report.
