@@ -187,8 +187,11 @@ Known weaknesses that no check has failed yet:
   um) with the same inputs, scripts and thread count. Two more runs of that
   stage on the same input gave the run-Q chain's database exactly, so the
   stage does not always repeat; the cause was not found (the differing run
-  shared the machine with other jobs). The rebuild continues from the
-  matching placement in `build/stub_finder_rc`;
+  shared the machine with other jobs). Continued from the matching
+  placement (`build/stub_finder_rc`), the rebuild's clock tree, global
+  routes, detailed route, first ECO and its route (`9_cts` to `12_2_route`)
+  are identical, byte for byte, to the run-Q chain's; its second ECO and
+  the stages after it had not finished when this was written;
 - the top's scan chain order comes from run O's placement stages, which runs
   Q, X, Y, Z and AA took over unchanged (same scripts and inputs), together with their
   chain report.
