@@ -43,8 +43,10 @@ Icarus Verilog 13 could not compile the top for the project's four-state
 check; the benches, coverage and mutants pass on it, and so does the check.
 
 Run AA was made by the flow of commit `37c2aa8` from run Q's route after the
-second ECO, whose stages that flow leaves unchanged (see
-`runs/stub_finder_route.rst`). Its closing ECO gives the checker the tile's
+second ECO, whose stages that flow leaves unchanged; a rebuild of the top
+from an empty folder with that flow (rebuild rc) wrote the same final
+database, DEF, netlist and GDS shapes (see `runs/stub_finder_route.rst`,
+'Repeatability'). Its closing ECO gives the checker the tile's
 antenna values (gate, diode and driver areas behind each tile pin, from the
 tile's own layout), which the tile's abstract lacks, and buffers a tile pin
 over the ratio; a probe with a stricter copy of the kit's antenna deck had
@@ -95,6 +97,10 @@ Closed:
 - the tile: `SIGNOFF PASS` on run R;
 - the tile's repeatability: tile run C, a clean rebuild, wrote a final DEF
   with the same checksum as run R;
+- the top's repeatability: rebuild rc, from an empty folder with the flow of
+  `37c2aa8` and the placement that fixed addresses give, wrote run AA's
+  final database, DEF and netlist, byte for byte, and its GDS with the same
+  cells and shapes (runs/stub_finder_route.rst, 'Repeatability');
 - at the top (run AA): setup and hold at every corner in both modes, reset
   removal, slew and capacitance, clock-pin slew, detailed routing without violations, DRC,
   LVS, the routing rules, antennas, IR drop, port buffers on every port,
@@ -175,23 +181,12 @@ Known weaknesses that no check has failed yet:
 - the routes before the last ECO keep the short nets between the readout port
   buffers and the tiles out of antenna repair; only the later routes free
   them (`flow/top/eco_route.tcl`, `flow/top/eco_closing.tcl`);
-- the top has not been rebuilt from an empty folder with the flow of
-  `37c2aa8`: runs X to AA start from run Q's route after the second ECO,
-  whose stages that flow leaves unchanged by their content stamps. A
-  rebuild from an empty folder (`build/stub_finder_rb`, flow `37c2aa8`) was
-  started after run AA and had not finished when this was written. Its
-  synthesis netlist and its databases from the floorplan to the ties are
-  identical, byte for byte, to those of the run-Q chain, but its placement
-  stage was not: `optimize_mirroring` left two flops of writer 5's
-  descriptors in the other orientation (HPWL 2,682,589.7 against 2,682,588.8
-  um) with the same inputs, scripts and thread count. Two more runs of that
-  stage on the same input gave the run-Q chain's database exactly, so the
-  stage does not always repeat; the cause was not found (the differing run
-  shared the machine with other jobs). Continued from the matching
-  placement (`build/stub_finder_rc`), the rebuild's clock tree, global
-  routes, detailed route, first ECO and its route (`9_cts` to `12_2_route`)
-  are identical, byte for byte, to the run-Q chain's; its second ECO and
-  the stages after it had not finished when this was written;
+- the top's placement stage did not always repeat while OpenROAD ran with
+  randomized addresses: its mirroring step wrote one of two databases from
+  the same input (runs/stub_finder_route.rst, 'Repeatability'). The flow
+  now runs OpenROAD under `setarch -R`, with which the stage wrote the
+  run-Q chain's database in five runs out of five; where a system refuses
+  `setarch -R`, the flow warns and placement may differ;
 - the top's scan chain order comes from run O's placement stages, which runs
   Q, X, Y, Z and AA took over unchanged (same scripts and inputs), together with their
   chain report.
