@@ -270,6 +270,17 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router)
      - as run R
      - ``stub_tile_route.rst``
+   * - tile run D: run C with fixed addresses (``setarch -R``)
+     - ``stub_tile``
+     - f490308 (RTL), 287a71e (flow)
+     - final database
+     - as run R (same final DEF)
+     - as run R
+     - as run R
+     - 0
+     - 0 (router)
+     - as run R
+     - ``stub_tile_route.rst``
    * - top rebuild rc: run AA from an empty folder
      - ``stub_finder``
      - 29c21c6 (RTL), 37c2aa8 (flow)

@@ -430,6 +430,26 @@ final DEF is the same file as run R's::
 so run R's sign-off stands for the committed flow. The GDS, views and
 sign-off were not run again on run C.
 
+Run D: the same rebuild with fixed addresses
+--------------------------------------------
+
+After the top's placement stage was seen to depend on where OpenROAD's
+objects stand in memory (``stub_finder_route.rst``, 'Repeatability'), the
+flow runs OpenROAD under ``setarch -R`` (commit 287a71e). Run D rebuilt the
+tile from an empty folder so (``make -f flow/Makefile
+TILE_BUILD=build/stub_tile_d OPENROAD="setarch -R openroad" tile-final``,
+started before that commit with the same setting on the command line, 1 h
+20 min beside a top rebuild). Every stage database compared, ``6_place``,
+``7_cts``, ``8_global_route``, ``9_route``, ``9_1_eco``, ``9_2_route`` and
+``9_4_route``, and the final DEF have run R's checksums::
+
+   56310125442a1239c9295a5c5cf64e82  build/stub_tile/10_final.def
+   56310125442a1239c9295a5c5cf64e82  build/stub_tile_d/10_final.def
+
+so the tile does not depend on the addresses in these stages, and run R's
+sign-off stands for the flow with fixed addresses too. The GDS, views and
+sign-off were not run again on run D.
+
 Not checked
 -----------
 
