@@ -292,3 +292,14 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router)
      - as run AA
      - ``stub_finder_route.rst``
+   * - top rebuild rd: run AA from an empty folder, fixed addresses
+     - ``stub_finder``
+     - 29c21c6 (RTL), 287a71e (flow)
+     - final database, GDS and views
+     - as run AA (same final database and DEF)
+     - as run AA
+     - as run AA
+     - 0
+     - 0 (router)
+     - as run AA
+     - ``stub_finder_route.rst``

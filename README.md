@@ -43,9 +43,9 @@ Icarus Verilog 13 could not compile the top for the project's four-state
 check; the benches, coverage and mutants pass on it, and so does the check.
 
 Run AA was made by the flow of commit `37c2aa8` from run Q's route after the
-second ECO, whose stages that flow leaves unchanged; a rebuild of the top
-from an empty folder with that flow (rebuild rc) wrote the same final
-database, DEF, netlist and GDS shapes (see `runs/stub_finder_route.rst`,
+second ECO, whose stages that flow leaves unchanged; rebuilds of the top
+from an empty folder (rc with that flow, rd with the flow of `287a71e`)
+wrote the same final database, DEF, netlist and GDS shapes (see `runs/stub_finder_route.rst`,
 'Repeatability'). Its closing ECO gives the checker the tile's
 antenna values (gate, diode and driver areas behind each tile pin, from the
 tile's own layout), which the tile's abstract lacks, and buffers a tile pin
@@ -97,10 +97,13 @@ Closed:
 - the tile: `SIGNOFF PASS` on run R;
 - the tile's repeatability: tile run C, a clean rebuild, wrote a final DEF
   with the same checksum as run R;
-- the top's repeatability: rebuild rc, from an empty folder with the flow of
-  `37c2aa8` and the placement that fixed addresses give, wrote run AA's
-  final database, DEF and netlist, byte for byte, and its GDS with the same
-  cells and shapes (runs/stub_finder_route.rst, 'Repeatability');
+- the top's repeatability: rebuild rd, from an empty folder in one make run
+  with the flow of `287a71e` (OpenROAD under `setarch -R`) and the tile's
+  views, wrote run AA's final database, DEF, netlist, LEF and scan chain
+  report, byte for byte, and its GDS with the same cells and shapes; so did rebuild rc
+  (flow `37c2aa8`) from the placement that fixed addresses give
+  (runs/stub_finder_route.rst, 'Repeatability'); tile run D, from an empty
+  folder under `setarch -R`, wrote run R's final DEF;
 - at the top (run AA): setup and hold at every corner in both modes, reset
   removal, slew and capacitance, clock-pin slew, detailed routing without violations, DRC,
   LVS, the routing rules, antennas, IR drop, port buffers on every port,
@@ -185,11 +188,9 @@ Known weaknesses that no check has failed yet:
   randomized addresses: its mirroring step wrote one of two databases from
   the same input (runs/stub_finder_route.rst, 'Repeatability'). The flow
   now runs OpenROAD under `setarch -R`, with which the stage wrote the
-  run-Q chain's database in five runs out of five; where a system refuses
-  `setarch -R`, the flow warns and placement may differ;
-- the top's scan chain order comes from run O's placement stages, which runs
-  Q, X, Y, Z and AA took over unchanged (same scripts and inputs), together with their
-  chain report.
+  run-Q chain's database in five runs out of five and rebuild rd repeated
+  run AA; where a system refuses `setarch -R`, the flow warns and the top's
+  placement may come out in the other form, which was not routed.
 
 `signoff/pending` lists each miss with its figure. `runs/runs.rst` has the
 table of runs and links to their records.
