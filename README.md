@@ -199,8 +199,9 @@ table of runs and links to their records.
 
 You need the installed sign-off command `signoff`, which is the project's
 sign-off, and OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog,
-KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. The
-Murphi models need `rumur`.
+KLayout, Python 3 with pytest, `setarch` (util-linux; the flow runs
+OpenROAD under `setarch -R` so that its runs repeat), and the IHP SG13G2 kit
+in `$PDK_ROOT`. The Murphi models need `rumur`.
 
 | command | what it does |
 |---|---|
