@@ -295,11 +295,11 @@ records beside this file give the tool's lines, the diagnosis and the fix.
    * - top rebuild rd: run AA from an empty folder, fixed addresses
      - ``stub_finder``
      - 29c21c6 (RTL), 287a71e (flow)
-     - final database, GDS and views
-     - as run AA (same final database and DEF)
-     - as run AA
-     - as run AA
+     - GDS and full sign-off (``SIGNOFF OPEN``: goals only, as run AA)
+     - +0.061 (sign-off; same final database and DEF as run AA)
+     - 0 (sign-off)
+     - +0.041 (sign-off, fast corner)
      - 0
-     - 0 (router)
-     - as run AA
+     - 0 (router and sign-off DRC)
+     - 711,013 (sign-off)
      - ``stub_finder_route.rst``

@@ -100,7 +100,9 @@ Closed:
 - the top's repeatability: rebuild rd, from an empty folder in one make run
   with the flow of `287a71e` (OpenROAD under `setarch -R`) and the tile's
   views, wrote run AA's final database, DEF, netlist, LEF and scan chain
-  report, byte for byte, and its GDS with the same cells and shapes; so did rebuild rc
+  report, byte for byte, and its GDS with the same cells and shapes;
+  `signoff` on rd's own files ended as on run AA's (`SIGNOFF OPEN`, goals
+  only, every figure equal), and the project's own checks passed on it; so did rebuild rc
   (flow `37c2aa8`) from the placement that fixed addresses give
   (runs/stub_finder_route.rst, 'Repeatability'); tile run D, from an empty
   folder under `setarch -R`, wrote run R's final DEF;
