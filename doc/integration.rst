@@ -106,8 +106,10 @@ The targets of the top-level ``Makefile`` are these.
      - the tile's LEF and Liberty views
    * - ``signoff``
      - ``tile-signoff`` and ``top-signoff`` of ``flow/Makefile``, which build
-       each level to GDS and run ``signoff`` on it, then ``own-checks``. No
-       such run has completed yet.
+       each level to GDS and run ``signoff`` on it, then ``own-checks``. It
+       takes about six hours and has not been run in one piece. Each level
+       has been rebuilt from an empty folder and judged by its own commands
+       (see the README).
    * - ``clean``
      - removes both levels' build folders
 
@@ -130,8 +132,7 @@ setup, replace that helper by the same reference in your own flow.
 Outline and supplies
 --------------------
 
-The die is a rectangle of 4,254.24 x 1,409.94 um in the last top run, and it
-will move by a few rows once the top is placed on the final tile. The block's supply pins
+The die is a rectangle of 4,254.24 x 1,409.94 um (top run AA). The block's supply pins
 are ``VDD`` and ``VSS`` on TopMetal2, on its ring and straps. You connect
 them from above. Inside, TopMetal1 reaches the tiles' Metal5 pins and the
 Metal5 straps over the SRAMs, which reach the SRAMs' Metal4 pins (``VDD!``,
@@ -224,11 +225,11 @@ Clock, reset and test mode
 Drive ``clk`` with the core clock and nothing else. Do not gate or divide it
 in front of the block, because the block gates its own registers. The block
 balances its tree with the tiles' insertion delay, and its skew limit of
-0.6 ns covers the paths between tiles. In top run Q the mean clock arrival at
-the block's registers, which the port budgets count from, is 3.66 ns at the
-slow corner, 2.30 ns at the typical and 1.55 ns at the fast corner (sign-off's
-figures), and the registers of both levels arrive within 0.522 ns of each
-other at the slow corner.
+0.6 ns covers the paths between tiles. In top run AA the mean clock arrival at
+the block's registers, which the port budgets count from, is 3.70 ns at the
+slow corner, 2.32 ns at the typical and 1.56 ns at the fast corner (sign-off's
+figures), and the registers of both levels arrive within 0.589 ns of each
+other at the slow corner (the project's own clock skew check).
 
 ``rst_n`` may be asserted at any time, asynchronously. Hold it low for at
 least four cycles with ``clk`` running, because the two-flop synchronizer and
@@ -248,7 +249,7 @@ The block has twelve chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7
 run through the tiles (chain 2t+j through tile t's chain j) and chains 8 to
 11 through the top's own flops. The chains are stitched by location after
 global placement, and each level's flow writes the order of its chains to
-``reports/scan_chains.txt`` in its build folder. In tile run R and top run O
+``reports/scan_chains.txt`` in its build folder. In tile run R and top run AA
 each tile chain holds 1,930 flops and each of the top's four chains 1,384,
 and ``make own-scan-shift`` shifts a pattern through every chain of both
 routed netlists. The project provides no test patterns.
@@ -273,8 +274,18 @@ What you must not do
 Status
 ------
 
-The tile is signed off (tile run R, ``SIGNOFF PASS``). The top (run O) is
-routed to GDS and passes DRC, LVS, antennas, IR drop and the clock checks at
-sign-off, and misses setup on 72 endpoints (worst -0.612 ns), hold on six
-and the slew and capacitance limits on some pins; the README gives the
-figures and ``signoff/pending`` each open item.
+The tile is signed off (tile run R, ``SIGNOFF PASS``). The top (run AA) passes
+every check of ``signoff`` but the throughput goal, whose locked limit of
+548.0 Mhits/s lies above the 547.95 Mhits/s that one hit per tile per cycle
+gives at 7.30 ns, so the block as a whole is not signed off. Setup, hold,
+DRC, LVS, antennas, IR drop and the clock checks pass, and so do the
+project's own flat timing, clock skew, scan shift and four-state checks. The
+README gives the figures, and ``signoff/pending`` the open item.
+
+The block was closed and signed off with the standard-cell Liberty of the
+OpenROAD platform for the kit (revision 0.1.3). The kit's own copy is a newer
+revision (0.1.4), whose cell delays differ by 3 to 5%. With it, the flat
+timing of top run AA reads setup -0.043 ns at the slow corner in the
+functional mode and hold -0.003 ns at the fast corner in both modes, on paths
+inside the block, while every path across a tile boundary passes. If your
+chip flow reads revision 0.1.4, expect these misses.

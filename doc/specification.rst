@@ -566,7 +566,7 @@ south edges, which keeps the core corner on the track grid.
      - Derivation
    * - tile row
      - 850.50 um
-     - the tile's height in that run, 225 rows
+     - 225 rows, one more than the tile's 224 rows (846.72 um), see below
    * - lower logic channel
      - 136.08 um
      - 36 rows, writers, read registers and feeders of the lower row, the
@@ -601,11 +601,16 @@ one row at the north and south edges. Its height follows from 50%
 utilization of the synthesized cells, with every flop counted at the area of
 its scan twin. At depth 24 that area is 387,275 um2 (run record *Tile clock
 tree and routing*, run G), so the core needs 774,550 um2 / 923.52 um =
-838.7 um, rounded up to 222 rows, and the tile is 933.12 x 846.72 um. The
-top's last run used the 850.50 um tile of an earlier synthesis, so the top
-must be placed again on the final tile. Port, repair and hold buffers bring
-the placed utilization to 53.1% and, after the clock tree and repair, to
-60.1%.
+838.7 um, rounded up to 222 rows, and with the two margin rows the tile is
+933.12 x 846.72 um (224 rows). Port, repair and hold buffers
+bring the placed utilization to 53.1% and, after the clock tree and repair,
+to 60.1%.
+
+The top's floorplan script divides the tile height by the row height in
+floating point, and 846.72 / 3.78 comes out a little over 224, so the tile
+row is 225 rows high. The spare row lies between the tiles and the lower
+logic channel, and the placer uses it for channel cells (91 cells in top run
+AA). It is left in place, because the routed top was built on it.
 
 Channels and macro array
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -698,10 +703,12 @@ The 3% static drop of the requirements is shared out with 1% in the tile and
 Tiles route no signal above Metal4. Where a TopMetal2 line is wider than 5 um
 and runs beside another for over 50 um, the two must be 5 um apart (the kit's
 rule TM2.bR). The grid keeps this spacing for its 5 um ring and straps too,
-and the flow's own measurement found 5.0 um at the closest wide pair. A vectorless estimate on the placed tile (10% input
-activity, typical corner, no clock tree) gave a worst drop of 0.46% on VDD and
-0.28% on VSS, which is an estimate only. The top's drop has not been
-analyzed.
+and the flow's own measurement found 5.0 um at the closest wide pair.
+
+At sign-off the worst static drop is 0.10% in the tile (tile run R) and
+0.071% in the top (top run AA), well inside the 1% and 2% shares. Sign-off
+holds each supply ideal over its pin shapes, so the top's figure leaves out
+the chip grid above the block.
 
 Clocking
 --------
@@ -717,7 +724,29 @@ diameter of 60 um and buffers every 100 um, from ``sg13g2_buf_2``,
 top's tree drives its own flops, the SRAM clock pins and the four tile clock
 pins, balanced with each tile's insertion delay. Skew must stay within
 0.6 ns, tile-to-tile paths included, and is measured by the project's own
-flat timing. The top's tree is not built yet.
+flat timing.
+
+The top's tree is built from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` under an ``sg13g2_buf_16`` root, with leaf clusters of six
+sinks so that a leaf can still take the clock pins of one SRAM. The SRAMs
+are held off the tree while it is built and then hang on the nearest leaf
+that only buffers lead back to. The tree builder balances the clock gates
+with the tiles as if they had no insertion delay, so a balance pass
+(``flow/top/clock_balance.tcl``) adds buffer chains ahead of early clock
+gates and tile clock pins, after the tree and again in the first two timing
+ECOs. The closing ECO then moves a few chosen clock pins. An
+``sg13g2_buf_4`` goes on each leaf whose registers arrive under 3.70 ns
+(late, slow corner), a chain of four ``sg13g2_buf_2`` ahead of
+``start_number[0]``, ``[1]`` and ``[3]`` gives useful skew to their input
+paths from the lane ports, and one ``sg13g2_buf_2`` ahead of every tile's
+clock pin keeps the tiles' clock gates near the mean arrival for the paths
+from ``rst_n``. Feeder 0's configuration address registers get their own
+buffer nearer the root, so that they are not clocked late against the tiles'
+configuration gates. In top run AA the block's 20,994 clock pins arrive
+within 0.589 ns of each other at the slow corner, from 3.530 to 4.119 ns,
+and the mean arrival that sign-off reports, from which the port budgets
+count, is 3.70 ns at the slow, 2.32 ns at the typical and 1.56 ns at the
+fast corner.
 
 Clock gates are placed only through the clock gate wrapper on
 ``sg13g2_slgcp_1``, with ``scan_en`` as the test enable. They gate the window
@@ -829,9 +858,9 @@ chains 8 to 11 through the top's own flops. The chains are stitched by
 location after global placement, the tile's in bands of eight rows split at
 the middle of the flops' x order.
 
-The run record *Tile placement, first pass* gives 4,108 flops in two chains
-of 2,054 each, so chains 0 to 7 are 2,054 flops long and shift in 82.2 us at
-25 MHz. The lengths of the top's chains 8 to 11 are not recorded.
+In tile run R each of the tile's two chains holds 1,930 flops, and in top run
+AA each of the top's chains 8 to 11 holds 1,384. Chains 0 to 7 are therefore
+the longest and shift in 77.2 us at 25 MHz.
 
 Known limitations
 -----------------
