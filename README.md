@@ -124,7 +124,10 @@ Known weaknesses that no check has failed yet:
 
 - the registered lane start decision (commit f490308) was compared with the
   RTL before it by a bounded equivalence run of 9 cycles only, and its
-  `start_number` register has no reset;
+  `start_number` register has no reset. It is loaded in every cycle and
+  read only while `start_marker`, which has a reset, is set, and sign-off's
+  gate-level runs, which start from three random states and from all ones,
+  pass on both netlists of run AA, but no proof covers it;
 - `start_number[0]`, `[1]` and `[3]` meet setup by useful skew: four clock
   buffers ahead of each put them about 0.4 ns after their neighbours, and
   their input path from the lane ports still runs through an
@@ -192,7 +195,16 @@ Known weaknesses that no check has failed yet:
   now runs OpenROAD under `setarch -R`, with which the stage wrote the
   run-Q chain's database in five runs out of five and rebuild rd repeated
   run AA; where a system refuses `setarch -R`, the flow warns and the top's
-  placement may come out in the other form, which was not routed.
+  placement may come out in the other form, which was not routed;
+- `make signoff` has not been run in one piece, since it takes about six
+  hours. The tile (run D) and the top (rebuild rd) were each rebuilt from
+  an empty folder by the flow's own targets. Run D wrote run R's final DEF,
+  and sign-off and the own checks were run on rd by separate commands;
+- `flow/top/floorplan.tcl` divides the tile's height by the row height in
+  floating point, and 846.72 / 3.78 comes out a little over 224, so the tile
+  row is 225 rows for a tile of 224. The spare row above the tiles holds 91
+  channel cells in run AA. It stays, because a fix would move the whole
+  signed-off layout.
 
 `signoff/pending` lists each miss with its figure. `runs/runs.rst` has the
 table of runs and links to their records.
