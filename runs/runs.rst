@@ -303,3 +303,26 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router and sign-off DRC)
      - 711,013 (sign-off)
      - ``stub_finder_route.rst``
+   * - top rebuild re: the other placement form (rebuild rb's ``8_place``)
+     - ``stub_finder``
+     - 29c21c6 (RTL), 287a71e (flow)
+     - closing ECO, stopped in its third round (``RSZ-0074``)
+     - -0.396 (the stage's own status, ``rst_n`` bypass path)
+     - -1.481 (the same status)
+     - +0.041 (the same status)
+     - 0
+     - 0 (router)
+     - none written
+     - ``stub_finder_route.rst``
+   * - probe re2: rebuild re's second-round route, final stage and sign-off
+     - ``stub_finder``
+     - 29c21c6 (RTL), 287a71e (flow, route taken by hand)
+     - GDS and full sign-off (``SIGNOFF OPEN``: goals only); own flat timing
+       fails at -0.001 ns (``start_number[2]``)
+     - +0.118 (sign-off)
+     - 0 (sign-off)
+     - +0.041 (sign-off, fast corner)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 711,366 (sign-off)
+     - ``stub_finder_route.rst``

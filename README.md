@@ -132,6 +132,8 @@ Known weaknesses that no check has failed yet:
   buffers ahead of each put them about 0.4 ns after their neighbours, and
   their input path from the lane ports still runs through an
   `sg13g2_a221oi_1` and an `sg13g2_nor4_2` driving about 50 fF each;
+  `start_number[2]` has no such chain and passes in run AA, but read
+  -0.001 ns in flat timing on probe re2;
 - under the kit's own standard-cell Liberty (revision 0.1.4, newer than the
   platform's 0.1.3 that the flow and sign-off read), flat timing of run AA
   read setup -0.043 ns at the slow corner and hold -0.003 ns at the fast
@@ -167,7 +169,8 @@ Known weaknesses that no check has failed yet:
 - the closing ECO's own status times `scan_en` and `test_mode` free and
   reads about -0.4 ns (-0.374 ns in run AA) on `rst_n` through the test-mode reset bypass into the
   tiles' `rst_n` under the functional SDC's 3.0 ns bound, a path that neither
-  mode has; its rounds therefore always run to their limit;
+  mode has; its rounds therefore always run to their limit, and on rebuild
+  re the third round, which only that path started, stopped the stage;
 - the global-route and clock-tree stages read the constraints before their
   wires, so their repairs refer the port budgets to another register than
   sign-off does;
@@ -195,7 +198,14 @@ Known weaknesses that no check has failed yet:
   now runs OpenROAD under `setarch -R`, with which the stage wrote the
   run-Q chain's database in five runs out of five and rebuild rd repeated
   run AA; where a system refuses `setarch -R`, the flow warns and the top's
-  placement may come out in the other form, which was not routed;
+  placement may come out in the other form. From that form (rebuild re,
+  flow `287a71e`) the closing ECO stopped in its third round on the
+  resizer's error `RSZ-0074` while repairing the `rst_n` bypass path below,
+  so the flow does not complete there. Its second round's route, taken by
+  hand as probe re2, ended in `SIGNOFF OPEN` on the goal alone (setup
+  +0.118 ns, hold +0.041 ns), and the project's flat timing read -0.001 ns
+  on `start_number[2]` from `lane_outer_data[63]` (runs/stub_finder_route.rst,
+  'Rebuild re');
 - `make signoff` has not been run in one piece, since it takes about six
   hours. The tile (run D) and the top (rebuild rd) were each rebuilt from
   an empty folder by the flow's own targets. Run D wrote run R's final DEF,
