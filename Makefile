@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CI_OUT := build/ci
 
 
-.PHONY: test unit bench flow-check early floorplan-check model cases tile top views signoff clean
+.PHONY: test unit bench flow-check early floorplan-check model proof proof-equivalence proof-mutant cases tile top views signoff clean
 
 # Checks run on every change
 test: unit bench tile flow-check early floorplan-check
@@ -47,6 +47,16 @@ floorplan-check: tile
 # Check the protocol models (outside CI)
 model:
 	$(MAKE) -C model model
+
+# Prove the registered lane start decision equivalent to the RTL before it, and see the proof fail on a
+# mutant with the lane priority reversed (outside CI; about 25 minutes each, run side by side with -j2)
+proof: proof-equivalence proof-mutant
+
+proof-equivalence:
+	$(PYTHON) tb/formal/start_decision.py --out build/formal/start_decision
+
+proof-mutant:
+	$(PYTHON) tb/formal/start_decision.py --mutate --out build/formal/start_decision_mutant
 
 # Regenerate the bench cases from the reference model
 cases:

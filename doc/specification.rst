@@ -163,6 +163,13 @@ In a writer they reach only its started flag, its copy of R and the last
 closed crossing of a first marker, and not the commit or the slot counts,
 because the writers are placed beside their SRAM columns up to 2 mm from the
 receivers.
+The registered lane number has no reset: it is loaded in every cycle and
+read only while the registered marker, which has one, is set. In the
+functional mode the lane receivers and crossing control are equivalent to
+those that decoded the start from the registered lane words, for every
+power-up value of that register, after a reset of at least four cycles
+(``make proof``, ``tb/formal/start_decision.py``, which lists what the proof
+assumes).
 
 If a lane's last closed crossing is 32 or more ahead of R, the scheduler
 resynchronizes. It discards every closed slot that has not been released, on

@@ -113,7 +113,15 @@ Closed:
 - flat timing and clock skew across the hierarchy on run AA, in both modes
   at both corners;
 - the scan shift through all chains of both routed netlists;
-- the four-state reset check of both levels.
+- the four-state reset check of both levels;
+- the registered lane start decision (commit `f490308`), proven equivalent
+  to the RTL before it by `make proof` (`tb/formal/start_decision.py`): in
+  the functional mode the lane receivers and crossing control give the same
+  ports in every cycle
+  after a reset of at least four cycles, for every power-up value of
+  `start_number`, which has no reset. A mutant with the lane priority
+  reversed fails the proof (runs/start_decision_proof.rst; its assumptions
+  are listed below).
 
 Open:
 
@@ -122,12 +130,11 @@ Open:
 
 Known weaknesses that no check has failed yet:
 
-- the registered lane start decision (commit f490308) was compared with the
-  RTL before it by a bounded equivalence run of 9 cycles only, and its
-  `start_number` register has no reset. It is loaded in every cycle and
-  read only while `start_marker`, which has a reset, is set, and sign-off's
-  gate-level runs, which start from three random states and from all ones,
-  pass on both netlists of run AA, but no proof covers it;
+- the proof of the registered lane start decision (`make proof`) covers the
+  functional mode only, models each slot descriptor's clock gate as a clock
+  enable, cuts out the unchanged configuration decoder, and assumes that
+  registers without a reset power up alike in both designs
+  (runs/start_decision_proof.rst);
 - `start_number[0]`, `[1]` and `[3]` meet setup by useful skew: four clock
   buffers ahead of each put them about 0.4 ns after their neighbours, and
   their input path from the lane ports still runs through an
@@ -223,7 +230,7 @@ table of runs and links to their records.
 
 You need the installed sign-off command `signoff`, which is the project's
 sign-off, and OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog,
-KLayout, Python 3 with pytest, `setarch` (util-linux; the flow runs
+KLayout, SymbiYosys with z3 (for `make proof`), Python 3 with pytest, `setarch` (util-linux; the flow runs
 OpenROAD under `setarch -R` so that its runs repeat), and the IHP SG13G2 kit
 in `$PDK_ROOT`. The Murphi models need `rumur`.
 
@@ -231,6 +238,7 @@ in `$PDK_ROOT`. The Murphi models need `rumur`.
 |---|---|
 | `make test` | the test command of CI: the unit tests of the model and of the tile's antenna view, both benches with mutants, the tile flow through placement with its setup gate, early sign-off of both levels, and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
+| `make -j2 proof` | the proof of the registered lane start decision against the RTL before it, and its mutant (outside CI, about 40 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile`, `make top` | the physical flow of each level |
 | `make own-checks` | the project's own sign-off scripts on the latest runs |
