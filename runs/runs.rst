@@ -326,3 +326,16 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router and sign-off DRC)
      - 711,366 (sign-off)
      - ``stub_finder_route.rst``
+   * - ``make signoff`` in one piece, from an empty folder
+     - both
+     - 44a596d
+     - tile: GDS and ``SIGNOFF PASS`` (run R's DEF); top: GDS (run AA's
+       database and DEF), sign-off ``SIGNOFF FAIL`` on the tile's missing
+       final abstract and typical view, which the target did not build
+     - tile +0.029 (sign-off); top not timed (missing view)
+     - 0 (tile sign-off)
+     - tile +0.061 (sign-off)
+     - 0
+     - 0 (router)
+     - 711,013 (as run AA)
+     - ``stub_finder_route.rst``

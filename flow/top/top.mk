@@ -386,7 +386,10 @@ $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb $(ROOT)/flo
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/top/views.tcl 2>&1 | tee $(TOP_BUILD)/logs/views.log
 
 # Sign-off of the routed top
-top-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/$(TOP).gds
+# Sign-off reads the tile's final abstract, GDS and Liberty views at every corner, which the top's own
+# stages do not all need (they read the early abstract and the slow and fast views).
+top-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/$(TOP).gds $(TOP_TILE_FINAL_DIR)/stub_tile.lef \
+  $(foreach corner,slow typ fast,$(TOP_TILE_FINAL_DIR)/stub_tile_$(corner).lib) $(TOP_TILE_FINAL_DIR)/stub_tile.gds
 	cd $(ROOT) && signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
 
 # Analysis session

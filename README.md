@@ -213,10 +213,14 @@ Known weaknesses that no check has failed yet:
   +0.118 ns, hold +0.041 ns), and the project's flat timing read -0.001 ns
   on `start_number[2]` from `lane_outer_data[63]` (runs/stub_finder_route.rst,
   'Rebuild re');
-- `make signoff` has not been run in one piece, since it takes about six
-  hours. The tile (run D) and the top (rebuild rd) were each rebuilt from
-  an empty folder by the flow's own targets. Run D wrote run R's final DEF,
-  and sign-off and the own checks were run on rd by separate commands;
+- `make signoff` has not passed in one piece. Its one run from an empty
+  folder (commit `44a596d`, 2026-12-27) rebuilt the tile to run R's final
+  DEF and `SIGNOFF PASS`, and the top to run AA's final database and DEF,
+  but the top's sign-off failed on two files that its target did not build,
+  the tile's final abstract and typical-corner Liberty view. The target now
+  depends on them; that fix has not been run in one piece
+  (runs/stub_finder_route.rst, '`make signoff` in one piece'). Sign-off
+  and the own checks on rebuild rd were run by separate commands;
 - `flow/top/floorplan.tcl` divides the tile's height by the row height in
   floating point, and 846.72 / 3.78 comes out a little over 224, so the tile
   row is 225 rows for a tile of 224. The spare row above the tiles holds 91
