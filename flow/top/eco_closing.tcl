@@ -765,15 +765,29 @@ file copy -force $::env(STAGE_OUTPUT) [file rootname $::env(STAGE_OUTPUT)]_route
 # buffers beside weak drivers ahead of the repairs, and run W's setup went from -0.621 to -0.899 and
 # -1.050 ns in two rounds (TNS -2.995 to -81.5 ns, both corners), against run U's -0.430 ns after three;
 # the rounds keep run U's repairs.
+#
+# The status judges setup and hold as sign-off's functional mode does, with the SDC's case analysis on
+# the test controls, and then frees them again for the repairs (FLOW_FREE_PORTS). Freed, scan_en and
+# test_mode open the test-mode reset bypass from rst_n into the tiles' rst_n under the SDC's 3.0 ns
+# bound on rst_n, a path that neither mode has: on run AA's routes it read -0.373 to -0.374 ns in every
+# round, so the rounds always ran to their limit, and on rebuild re the third round, which only that
+# path started, stopped the stage on RSZ-0074. Tied, the same routes read setup +0.062, +0.061, +0.061
+# and +0.061 ns (routes 0 to 3, each read in a session of its own on the routes kept beside run AA's
+# output) with the same hold. Slew and capacitance are counted freed, which includes the test controls'
+# own nets.
 proc eco_route_status {spef} {
   load_extracted_wires $spef
+  read_sdc $::env(FLOW_SDC)
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  report_tns -max -digits 3
+  report_tns -min -digits 3
   read_constraints
-  set status [dict create setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min] \
+  puts "eco: route status with the test controls freed: setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]"
+  set status [dict create setup $setup hold $hold \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count] antenna [check_antennas]]
   puts "eco: route status [dict map {key value} $status {format %s $value}]"
-  report_tns -max -digits 3
-  report_tns -min -digits 3
   return $status
 }
 
