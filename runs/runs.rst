@@ -339,3 +339,29 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router)
      - 711,013 (as run AA)
      - ``stub_finder_route.rst``
+   * - run AB: ``make signoff`` on the one-piece run's stages, closing ECO
+       judged in the functional mode (stops after round 2)
+     - both
+     - 499e8be
+     - tile ``SIGNOFF PASS``; top GDS and full sign-off (``SIGNOFF OPEN``:
+       goals only); own checks pass; ``make signoff rc=0``
+     - +0.061 (sign-off)
+     - 0 (sign-off)
+     - +0.041 (sign-off, fast corner)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 710,969 (sign-off)
+     - ``stub_finder_route.rst``
+   * - probe re1: rebuild re's first-round route, where the fixed status
+       stops, final stage and sign-off
+     - ``stub_finder``
+     - 29c21c6 (RTL), 499e8be (flow, route taken by hand)
+     - GDS and full sign-off (``SIGNOFF OPEN``: goals only); own flat timing
+       fails at -0.002 ns (``start_number[2]``)
+     - +0.118 (sign-off)
+     - 0 (sign-off)
+     - +0.040 (sign-off, fast corner)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 711,343 (sign-off)
+     - ``stub_finder_route.rst``

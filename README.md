@@ -12,7 +12,7 @@ hardened tile (`stub_tile`) and ten SRAM macros.
 
 ![routed top](runs/stub_finder_routed.png)
 
-The picture shows the routed top of run AA: the ten SRAMs in two rows of five
+The picture shows the routed top of run AB: the ten SRAMs in two rows of five
 columns, the top's logic in the bands between them and above the tiles, and
 the four tiles along the south edge with 20.16 um channels between them. It
 is drawn by `flow/common/image.py` from the final DEF.
@@ -21,7 +21,7 @@ is drawn by `flow/common/image.py` from the final DEF.
 
 The tile is **signed off**: `signoff` on tile run R ends in
 `SIGNOFF PASS stub_tile` (28 passed), and tile run C, rebuilt from an empty
-folder, wrote the same final DEF. The top (run AA, the closing ECO on run Q's
+folder, wrote the same final DEF. The top (run AB, the closing ECO on run Q's
 route) ends in `SIGNOFF OPEN stub_finder (not signed off): 29 passed; open:
 goals`: every check passes except the throughput goal, whose locked limit
 (548.0 Mhits/s) misstates the requirement, since one hit per tile per cycle
@@ -32,7 +32,7 @@ removal, slew and capacitance, clock-pin slew, antennas, DRC, LVS, the
 routing rules, IR drop, port buffers, equivalence and the benches on the
 routed netlist pass. Both levels are routed to GDS at full size, and both
 have a full `signoff` run on record (figures in `runs/signoff.csv`). The
-project's own checks pass on run AA: flat timing in both modes at both
+project's own checks pass on run AB: flat timing in both modes at both
 corners, clock skew (spread 0.589 ns against 0.6 at the slow corner), scan
 shift, the four-state check and the floorplan check.
 
@@ -42,7 +42,13 @@ crossing through a whole element in `rtl/top/crossing_writer.sv`, because
 Icarus Verilog 13 could not compile the top for the project's four-state
 check; the benches, coverage and mutants pass on it, and so does the check.
 
-Run AA was made by the flow of commit `37c2aa8` from run Q's route after the
+Run AB was made by `make signoff` at commit `499e8be` on the stages of a
+rebuild from an empty folder (see 'Closed and open'). Its closing ECO judges
+each route's setup and hold as sign-off's functional mode does, so it stopped
+after its second round, and its output is run AA's second-round route byte
+for byte: run AB is run AA less the three cells of run AA's third round,
+which only a path of neither mode had started (`runs/stub_finder_route.rst`,
+'Run AB'). Run AA was made by the flow of commit `37c2aa8` from run Q's route after the
 second ECO, whose stages that flow leaves unchanged; rebuilds of the top
 from an empty folder (rc with that flow, rd with the flow of `287a71e`)
 wrote the same final database, DEF, netlist and GDS shapes (see `runs/stub_finder_route.rst`,
@@ -60,23 +66,23 @@ sign-off result as run AA.
 |---|---|---|---|---|
 | tile setup, slow corner, 5% OCV, 0.22 ns uncertainty | worst slack >= 0 | +0.029 ns | tile run R, sign-off | 31954c9 |
 | tile hold, every corner | >= 0 | +0.061 ns (fast corner) | tile run R, sign-off | 31954c9 |
-| top setup, slow corner | worst slack >= 0 | +0.061 ns (feeder 0's `push` into writer 0) | top run AA, sign-off | 37c2aa8 |
-| top hold, every corner | >= 0 | +0.041 ns worst (fast corner, both modes), +0.072 ns typical, +0.120 ns slow; reset removal passes | top run AA, sign-off | 37c2aa8 |
-| flat timing, tile-to-tile and top-to-tile paths | >= 0 | passes in both modes at both corners: all 39 boundary groups (readout stages, both link directions, stub, feed, configuration, reset, scan), worst setup +0.061 ns, worst hold +0.041 ns; see `runs/flat_timing.txt` | own flat timing on tile R and top AA | 37c2aa8 |
-| skew, tile-to-tile included | <= 0.6 ns | spread over all 20,994 clock pins 0.589 ns slow, 0.297 ns fast; every boundary group passes in both modes, the closest the shift-mode reset paths into tile 3 (-0.594 ns) | own clock skew on tile R and top AA | 37c2aa8 |
-| clock-pin slew | 150 ps (sign-off, typical corner) | 129.03 ps worst over the top's 5,536 register clock pins | top run AA, sign-off | 37c2aa8 |
-| scan | 2 chains per tile, 12 at the top | every chain of both routed netlists shifts its pattern through | own scan shift on tile R and top AA | 37c2aa8 |
+| top setup, slow corner | worst slack >= 0 | +0.061 ns (feeder 0's `push` into writer 0) | top run AB, sign-off | 499e8be |
+| top hold, every corner | >= 0 | +0.041 ns worst (fast corner, both modes), +0.072 ns typical, +0.120 ns slow; reset removal passes | top run AB, sign-off | 499e8be |
+| flat timing, tile-to-tile and top-to-tile paths | >= 0 | passes in both modes at both corners: all 39 boundary groups (readout stages, both link directions, stub, feed, configuration, reset, scan), worst setup +0.061 ns, worst hold +0.041 ns; see `runs/flat_timing.txt` | own flat timing on tile R and top AB | 499e8be |
+| skew, tile-to-tile included | <= 0.6 ns | spread over all 20,994 clock pins 0.589 ns slow, 0.297 ns fast; every boundary group passes in both modes, the closest the shift-mode reset paths into tile 3 (-0.594 ns) | own clock skew on tile R and top AB | 499e8be |
+| clock-pin slew | 150 ps (sign-off, typical corner) | 129.03 ps worst over the top's 5,536 register clock pins | top run AB, sign-off | 499e8be |
+| scan | 2 chains per tile, 12 at the top | every chain of both routed netlists shifts its pattern through | own scan shift on tile R and top AB | 499e8be |
 | peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | 29c21c6 |
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | f490308 |
 | tile cells | about 30,000 planned | 20,278 logic cells without buffers and ties (22,138 with them), against the sign-off bar of 45,000 | tile sign-off, size | f490308 |
 | top's own cells | about 26,000 planned | 24,035 logic cells without buffers and ties (26,271 with them), against the sign-off bar of 39,000 | top sign-off, size | 29c21c6 |
 | tile utilization | 50% | 53.1% placed | own floorplan check on tile R | 2ddbc83 |
-| channels between tiles | <= 25 um | 20.16 um | own floorplan check on top AA | 37c2aa8 |
-| outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top run AA | 37c2aa8 |
-| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.071%, with each supply held ideal over its pin shapes | tile run R, top run AA, sign-off | 37c2aa8 |
-| power | | tile 19.8 mW, top 148.4 mW (activity from a bench run without cell delays, glitches left out) | tile run R, top run AA, sign-off | 37c2aa8 |
-| DRC and LVS | clean | tile clean in both; top DRC clean, LVS clean with the tiles as black boxes linked to the tile's own sign-off | tile run R, top run AA, sign-off | 37c2aa8 |
-| antennas | ratio <= 200 | tile and top clean in sign-off; a stricter copy of the kit's deck (a probe, outside sign-off) reads at most 216.9 at an SRAM input in the top's GDS | tile run R, top run AA, sign-off and probe | 37c2aa8 |
+| channels between tiles | <= 25 um | 20.16 um | own floorplan check on top AB | 499e8be |
+| outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top run AB | 499e8be |
+| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.071%, with each supply held ideal over its pin shapes | tile run R, top run AB, sign-off | 499e8be |
+| power | | tile 19.8 mW, top 148.4 mW (activity from a bench run without cell delays, glitches left out) | tile run R, top run AB, sign-off | 499e8be |
+| DRC and LVS | clean | tile clean in both; top DRC clean, LVS clean with the tiles as black boxes linked to the tile's own sign-off | tile run R, top run AB, sign-off | 499e8be |
+| antennas | ratio <= 200 | tile and top clean in sign-off; a stricter copy of the kit's deck (a probe, outside sign-off, not run on AB) reads at most 216.9 at an SRAM input in run AA's GDS | tile run R, top run AB (sign-off), run AA (probe) | 499e8be, 37c2aa8 |
 
 The peak throughput target is 4 x 137 MHz, but at the specified period of
 7.30 ns one hit per tile per cycle is 547.95 Mhits/s, which the design
@@ -105,13 +111,20 @@ Closed:
   only, every figure equal), and the project's own checks passed on it; so did rebuild rc
   (flow `37c2aa8`) from the placement that fixed addresses give
   (runs/stub_finder_route.rst, 'Repeatability'); tile run D, from an empty
-  folder under `setarch -R`, wrote run R's final DEF;
-- at the top (run AA): setup and hold at every corner in both modes, reset
+  folder under `setarch -R`, wrote run R's final DEF; run AB's closing ECO,
+  run again at `499e8be`, wrote run AA's edited database and its first two
+  routes byte for byte;
+- `make signoff` to its end in one make run (run AB, `499e8be`,
+  `make signoff rc=0`): the tile's `SIGNOFF PASS`, the top's rebuilt closing
+  ECO, final stage and GDS, the top's `SIGNOFF OPEN` (goals only) and the
+  project's own checks, on the stages that an earlier `make signoff` had
+  built from an empty folder (see the open list for what is not yet shown);
+- at the top (run AB): setup and hold at every corner in both modes, reset
   removal, slew and capacitance, clock-pin slew, detailed routing without violations, DRC,
   LVS, the routing rules, antennas, IR drop, port buffers on every port,
   equivalence and the benches on the routed netlist;
-- flat timing and clock skew across the hierarchy on run AA, in both modes
-  at both corners;
+- flat timing and clock skew across the hierarchy on run AB (and on run
+  AA before it), in both modes at both corners;
 - the scan shift through all chains of both routed netlists;
 - the four-state reset check of both levels;
 - the registered lane start decision (commit `f490308`), proven equivalent
@@ -126,7 +139,17 @@ Closed:
 Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
-  measured, 547.95 possible at the specified period, 548.0 locked).
+  measured, 547.95 possible at the specified period, 548.0 locked);
+- `make signoff` from an empty folder to its end in one piece. Its one run
+  from an empty folder (commit `44a596d`, 2026-12-27) rebuilt the tile to
+  run R's final DEF and `SIGNOFF PASS`, and the top to run AA's final
+  database and DEF, but the top's sign-off failed on two files that its
+  target did not build (the tile's final abstract and typical view). With
+  the target fixed, run AB ran every step to `make signoff rc=0` on that
+  run's stages, rebuilding only the closing ECO and what follows it; a
+  whole run takes about six hours at the pinned thread counts and has not
+  been made since (runs/stub_finder_route.rst, '`make signoff` in one
+  piece').
 
 Known weaknesses that no check has failed yet:
 
@@ -139,8 +162,8 @@ Known weaknesses that no check has failed yet:
   buffers ahead of each put them about 0.4 ns after their neighbours, and
   their input path from the lane ports still runs through an
   `sg13g2_a221oi_1` and an `sg13g2_nor4_2` driving about 50 fF each;
-  `start_number[2]` has no such chain and passes in run AA, but read
-  -0.001 ns in flat timing on probe re2;
+  `start_number[2]` has no such chain and passes in runs AA and AB, but read
+  -0.001 ns and -0.002 ns in flat timing on probes re2 and re1;
 - under the kit's own standard-cell Liberty (revision 0.1.4, newer than the
   platform's 0.1.3 that the flow and sign-off read), flat timing of run AA
   read setup -0.043 ns at the slow corner and hold -0.003 ns at the fast
@@ -162,22 +185,22 @@ Known weaknesses that no check has failed yet:
   reads 206): it took buffers into tiles 2 and 3 that the probe did not ask
   for;
 - the four tile clock pins are driven by `sg13g2_buf_2` with 0.34 ns of slew
-  at the slow corner (run X's database; runs Y and AA have the same buffers);
+  at the slow corner (run X's database; runs Y, AA and AB have the same buffers);
   sign-off's clock-slew check counts register pins only, and the tile's
   Liberty limit on that pin is met;
-- clock skew passes with 0.011 ns to spare on the spread (0.589 ns in run
-  AA, 0.551 in run Y), and the shift-mode reset paths into tile 3 with 0.006
+- clock skew passes with 0.011 ns to spare on the spread (0.589 ns in runs
+  AA and AB, 0.551 in run Y), and the shift-mode reset paths into tile 3 with 0.006
   ns (-0.594 ns); no step of the closing ECO aims at the spread, and its
   step that delays early clock pins measures their arrival on the route
   before its own, which moves them: the earliest top register
   (`u_sorter.u_queue.g_entry[5].entry[6]`) arrives at 3.530 ns in run AA,
   against 3.564 ns for the earliest in run Y, while the latest pins (tile 0's
   FIFO and `start_number[1]`, behind its useful-skew chain) stand at 4.119 ns;
-- the closing ECO's own status times `scan_en` and `test_mode` free and
-  reads about -0.4 ns (-0.374 ns in run AA) on `rst_n` through the test-mode reset bypass into the
-  tiles' `rst_n` under the functional SDC's 3.0 ns bound, a path that neither
-  mode has; its rounds therefore always run to their limit, and on rebuild
-  re the third round, which only that path started, stopped the stage;
+- the closing ECO's status judges setup and hold in the functional mode
+  only (since `499e8be`; before it, freed test controls opened a path of
+  neither mode, which kept the rounds running to their limit); the shift
+  mode is judged only by sign-off, and the repairs still time the test
+  controls freed;
 - the global-route and clock-tree stages read the constraints before their
   wires, so their repairs refer the port budgets to another register than
   sign-off does;
@@ -207,20 +230,14 @@ Known weaknesses that no check has failed yet:
   run AA; where a system refuses `setarch -R`, the flow warns and the top's
   placement may come out in the other form. From that form (rebuild re,
   flow `287a71e`) the closing ECO stopped in its third round on the
-  resizer's error `RSZ-0074` while repairing the `rst_n` bypass path below,
-  so the flow does not complete there. Its second round's route, taken by
-  hand as probe re2, ended in `SIGNOFF OPEN` on the goal alone (setup
-  +0.118 ns, hold +0.041 ns), and the project's flat timing read -0.001 ns
-  on `start_number[2]` from `lane_outer_data[63]` (runs/stub_finder_route.rst,
-  'Rebuild re');
-- `make signoff` has not passed in one piece. Its one run from an empty
-  folder (commit `44a596d`, 2026-12-27) rebuilt the tile to run R's final
-  DEF and `SIGNOFF PASS`, and the top to run AA's final database and DEF,
-  but the top's sign-off failed on two files that its target did not build,
-  the tile's final abstract and typical-corner Liberty view. The target now
-  depends on them; that fix has not been run in one piece
-  (runs/stub_finder_route.rst, '`make signoff` in one piece'). Sign-off
-  and the own checks on rebuild rd were run by separate commands;
+  resizer's error `RSZ-0074` while repairing the `rst_n` bypass path, which
+  only its old status saw. With the status of `499e8be` the stage stops
+  after its first round there (read by a probe on re's kept routes, not by
+  a run of the stage); that route, taken by hand as probe re1, ended in
+  `SIGNOFF OPEN` on the goal alone (setup +0.118 ns, hold +0.040 ns), but
+  the project's flat timing read -0.002 ns on `start_number[2]` from
+  `lane_outer_data[63]`, as on probe re2 (-0.001 ns), so from that form the
+  own checks fail (runs/stub_finder_route.rst, 'Rebuild re' and 'Probe re1');
 - `flow/top/floorplan.tcl` divides the tile's height by the row height in
   floating point, and 846.72 / 3.78 comes out a little over 224, so the tile
   row is 225 rows for a tile of 224. The spare row above the tiles holds 91
