@@ -74,9 +74,11 @@ views:
 # Rebuild every level from a clean checkout and sign it off
 include signoff/own_checks.mk
 
+# The two levels build side by side: the top's stages up to its first ECO read the tile's early views
+# (from the tile's global route), so the top is placed, clocked and routed while the tile is in detailed
+# routing, and the tile's sign-off runs beside the top's stages. Each stage pins its own thread count.
 signoff:
-	$(MAKE) -f flow/Makefile tile-signoff
-	$(MAKE) -f flow/Makefile top-signoff
+	$(MAKE) -f flow/Makefile -j2 tile-signoff top-signoff
 	$(MAKE) own-checks
 
 clean:
