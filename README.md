@@ -146,10 +146,12 @@ Open:
   database and DEF, but the top's sign-off failed on two files that its
   target did not build (the tile's final abstract and typical view). With
   the target fixed, run AB ran every step to `make signoff rc=0` on that
-  run's stages, rebuilding only the closing ECO and what follows it; a
-  whole run takes about six hours at the pinned thread counts and has not
-  been made since (runs/stub_finder_route.rst, '`make signoff` in one
-  piece').
+  run's stages, rebuilding only the closing ECO and what follows it. Built
+  one level after the other, a whole run takes about six hours at the
+  pinned thread counts; since `ab295a8` the target builds the two levels
+  side by side (`make -j2`), and a run of it from an empty folder started
+  at 15:57 UTC on 2026-12-27 had not ended when these records were written
+  (runs/stub_finder_route.rst, '`make signoff` in one piece').
 
 Known weaknesses that no check has failed yet:
 
@@ -264,6 +266,6 @@ in `$PDK_ROOT`. The Murphi models need `rumur`.
 | `make tile`, `make top` | the physical flow of each level |
 | `make own-checks` | the project's own sign-off scripts on the latest runs |
 | `make own-flat-summary` | writes `runs/flat_timing.txt` from the flat timing logs of `make own-checks` |
-| `make signoff` | rebuilds every level, runs `signoff` on each and the project's own checks |
+| `make signoff` | rebuilds every level (the tile and the top side by side, `make -j2`), runs `signoff` on each and the project's own checks |
 
 `build/` holds every generated file and is not committed.
