@@ -57,7 +57,7 @@ in the repository.
    * - top GDS, LEF
      - ``make -f flow/Makefile top-views``
      - ``build/stub_finder/stub_finder.gds``, ``stub_finder.lef``
-     - routed top with the tiles' layout; top run AA, not signed off
+     - routed top with the tiles' layout; top run AB, not signed off
        (``SIGNOFF OPEN`` on the throughput goal alone, see the README)
    * - SPEF, SDC and routed netlists
      - ``make views``
@@ -132,7 +132,7 @@ setup, replace that helper by the same reference in your own flow.
 Outline and supplies
 --------------------
 
-The die is a rectangle of 4,254.24 x 1,409.94 um (top run AA). The block's supply pins
+The die is a rectangle of 4,254.24 x 1,409.94 um (top run AB). The block's supply pins
 are ``VDD`` and ``VSS`` on TopMetal2, on its ring and straps. You connect
 them from above. Inside, TopMetal1 reaches the tiles' Metal5 pins and the
 Metal5 straps over the SRAMs, which reach the SRAMs' Metal4 pins (``VDD!``,
@@ -225,7 +225,7 @@ Clock, reset and test mode
 Drive ``clk`` with the core clock and nothing else. Do not gate or divide it
 in front of the block, because the block gates its own registers. The block
 balances its tree with the tiles' insertion delay, and its skew limit of
-0.6 ns covers the paths between tiles. In top run AA the mean clock arrival at
+0.6 ns covers the paths between tiles. In top run AB the mean clock arrival at
 the block's registers, which the port budgets count from, is 3.70 ns at the
 slow corner, 2.32 ns at the typical and 1.56 ns at the fast corner (sign-off's
 figures), and the registers of both levels arrive within 0.589 ns of each
@@ -249,7 +249,7 @@ The block has twelve chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7
 run through the tiles (chain 2t+j through tile t's chain j) and chains 8 to
 11 through the top's own flops. The chains are stitched by location after
 global placement, and each level's flow writes the order of its chains to
-``reports/scan_chains.txt`` in its build folder. In tile run R and top run AA
+``reports/scan_chains.txt`` in its build folder. In tile run R and top run AB
 each tile chain holds 1,930 flops and each of the top's four chains 1,384,
 and ``make own-scan-shift`` shifts a pattern through every chain of both
 routed netlists. The project provides no test patterns.
@@ -274,7 +274,7 @@ What you must not do
 Status
 ------
 
-The tile is signed off (tile run R, ``SIGNOFF PASS``). The top (run AA) passes
+The tile is signed off (tile run R, ``SIGNOFF PASS``). The top (run AB) passes
 every check of ``signoff`` but the throughput goal, whose locked limit of
 548.0 Mhits/s lies above the 547.95 Mhits/s that one hit per tile per cycle
 gives at 7.30 ns, so the block as a whole is not signed off. Setup, hold,
@@ -285,7 +285,7 @@ README gives the figures, and ``signoff/pending`` the open item.
 The block was closed and signed off with the standard-cell Liberty of the
 OpenROAD platform for the kit (revision 0.1.3). The kit's own copy is a newer
 revision (0.1.4), whose cell delays differ by 3 to 5%. With it, the flat
-timing of top run AA reads setup -0.043 ns at the slow corner in the
+timing of top runs AA and AB reads setup -0.043 ns at the slow corner in the
 functional mode and hold -0.003 ns at the fast corner in both modes, on paths
 inside the block, while every path across a tile boundary passes. If your
 chip flow reads revision 0.1.4, expect these misses.

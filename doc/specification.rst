@@ -713,7 +713,7 @@ rule TM2.bR). The grid keeps this spacing for its 5 um ring and straps too,
 and the flow's own measurement found 5.0 um at the closest wide pair.
 
 At sign-off the worst static drop is 0.10% in the tile (tile run R) and
-0.071% in the top (top run AA), well inside the 1% and 2% shares. Sign-off
+0.071% in the top (top runs AA and AB), well inside the 1% and 2% shares. Sign-off
 holds each supply ideal over its pin shapes, so the top's figure leaves out
 the chip grid above the block.
 
@@ -749,7 +749,7 @@ paths from the lane ports, and one ``sg13g2_buf_2`` ahead of every tile's
 clock pin keeps the tiles' clock gates near the mean arrival for the paths
 from ``rst_n``. Feeder 0's configuration address registers get their own
 buffer nearer the root, so that they are not clocked late against the tiles'
-configuration gates. In top run AA the block's 20,994 clock pins arrive
+configuration gates. In top runs AA and AB the block's 20,994 clock pins arrive
 within 0.589 ns of each other at the slow corner, from 3.530 to 4.119 ns,
 and the mean arrival that sign-off reports, from which the port budgets
 count, is 3.70 ns at the slow, 2.32 ns at the typical and 1.56 ns at the

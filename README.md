@@ -167,8 +167,8 @@ Known weaknesses that no check has failed yet:
   `start_number[2]` has no such chain and passes in runs AA and AB, but read
   -0.001 ns and -0.002 ns in flat timing on probes re2 and re1;
 - under the kit's own standard-cell Liberty (revision 0.1.4, newer than the
-  platform's 0.1.3 that the flow and sign-off read), flat timing of run AA
-  read setup -0.043 ns at the slow corner and hold -0.003 ns at the fast
+  platform's 0.1.3 that the flow and sign-off read), flat timing of runs AA
+  and AB read setup -0.043 ns at the slow corner and hold -0.003 ns at the fast
   corner in both modes (run X: -0.080 and -0.011 ns); the margins hold only
   for the views that sign-off uses;
 - a probe with a stricter copy of the kit's antenna deck (diodes of 0.16 um2
