@@ -57,7 +57,7 @@ antenna values (gate, diode and driver areas behind each tile pin, from the
 tile's own layout), which the tile's abstract lacks, and buffers a tile pin
 over the ratio; a probe with a stricter copy of the kit's antenna deck had
 read a gate inside tile 2 at a ratio of 320 in run Y's GDS, and reads at
-most 216.9 (an SRAM input) in run AA's. Run Z, the same ECO without the
+most 216.9 (an SRAM input) in runs AA's and AB's. Run Z, the same ECO without the
 rounds' capacitance step, failed sign-off on one flop output at 302.5 fF
 against 300 after a routing detour. Run Y (flow `40ba62f`) had the same
 sign-off result as run AA.
@@ -82,7 +82,7 @@ sign-off result as run AA.
 | static IR drop | 1% tile, 2% top | tile 0.10%, top 0.071%, with each supply held ideal over its pin shapes | tile run R, top run AB, sign-off | 499e8be |
 | power | | tile 19.8 mW, top 148.4 mW (activity from a bench run without cell delays, glitches left out) | tile run R, top run AB, sign-off | 499e8be |
 | DRC and LVS | clean | tile clean in both; top DRC clean, LVS clean with the tiles as black boxes linked to the tile's own sign-off | tile run R, top run AB, sign-off | 499e8be |
-| antennas | ratio <= 200 | tile and top clean in sign-off; a stricter copy of the kit's deck (a probe, outside sign-off, not run on AB) reads at most 216.9 at an SRAM input in run AA's GDS | tile run R, top run AB (sign-off), run AA (probe) | 499e8be, 37c2aa8 |
+| antennas | ratio <= 200 | tile and top clean in sign-off; a stricter copy of the kit's deck (a probe, outside sign-off) reads at most 216.9 at an SRAM input in the top's GDS | tile run R, top run AB, sign-off and probe | 499e8be |
 
 The peak throughput target is 4 x 137 MHz, but at the specified period of
 7.30 ns one hit per tile per cycle is 547.95 Mhits/s, which the design
@@ -174,7 +174,7 @@ Known weaknesses that no check has failed yet:
 - a probe with a stricter copy of the kit's antenna deck (diodes of 0.16 um2
   or less and drivers joined only by a higher metal not counted; the copy
   is made by hand and is not part of the project or of sign-off) reads three
-  gates in run AA's GDS over 200, all SRAM inputs: 216.9 and 214.7 in
+  gates in runs AA's and AB's GDS over 200, all SRAM inputs: 216.9 and 214.7 in
   `u_inner_ram0` and 206.0 in `u_stub_ram0`, under the 220 that may stand.
   OpenROAD's checker reads the SRAMs' gate areas but not their
   `ANTENNAPARTIALMETALAREA`, so the flow's repair does not see the SRAMs'
