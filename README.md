@@ -149,8 +149,11 @@ Open:
   run's stages, rebuilding only the closing ECO and what follows it. Built
   one level after the other, a whole run takes about six hours at the
   pinned thread counts; since `ab295a8` the target builds the two levels
-  side by side (`make -j2`), and a run of it from an empty folder started
-  at 15:57 UTC on 2026-12-27 had not ended when these records were written
+  side by side (`make -j2`). A run of it from an empty folder, started at
+  15:57 UTC on 2026-12-27, had passed the tile's sign-off (`SIGNOFF PASS`,
+  run R's DEF) and written run AB's final database and DEF byte for byte
+  2 h 19 min after its start, and was in the top's sign-off when these
+  records were written; its top verdict and own checks are not on record
   (runs/stub_finder_route.rst, '`make signoff` in one piece').
 
 Known weaknesses that no check has failed yet:
