@@ -113,7 +113,10 @@ Closed:
   (runs/stub_finder_route.rst, 'Repeatability'); tile run D, from an empty
   folder under `setarch -R`, wrote run R's final DEF; run AB's closing ECO,
   run again at `499e8be`, wrote run AA's edited database and its first two
-  routes byte for byte;
+  routes byte for byte; the side-by-side `make signoff` of `ab295a8`, from
+  an empty folder, wrote run R's tile DEF and run AB's final database and
+  DEF byte for byte, and a GDS that KLayout's `strmcmp` finds equal to run
+  AB's;
 - `make signoff` to its end in one make run (run AB, `499e8be`,
   `make signoff rc=0`): the tile's `SIGNOFF PASS`, the top's rebuilt closing
   ECO, final stage and GDS, the top's `SIGNOFF OPEN` (goals only) and the
