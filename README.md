@@ -143,7 +143,7 @@ Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
   measured, 547.95 possible at the specified period, 548.0 locked);
-- `make signoff` from an empty folder to its end in one piece. Its one run
+- `make signoff` from an empty folder to its end in one piece. Its first run
   from an empty folder (commit `44a596d`, 2026-12-27) rebuilt the tile to
   run R's final DEF and `SIGNOFF PASS`, and the top to run AA's final
   database and DEF, but the top's sign-off failed on two files that its
