@@ -155,8 +155,9 @@ Open:
   side by side (`make -j2`). A run of it from an empty folder, started at
   15:57 UTC on 2026-12-27, had passed the tile's sign-off (`SIGNOFF PASS`,
   run R's DEF) and written run AB's final database and DEF byte for byte
-  2 h 19 min after its start, and was in the top's sign-off when these
-  records were written; its top verdict and own checks are not on record
+  2 h 19 min after its start, and ended the top's sign-off at 19:12 in
+  run AB's `SIGNOFF OPEN` (goals only); its own checks were still running
+  when these records were written and are not on record
   (runs/stub_finder_route.rst, '`make signoff` in one piece').
 
 Known weaknesses that no check has failed yet:
