@@ -107,9 +107,10 @@ The targets of the top-level ``Makefile`` are these.
    * - ``signoff``
      - ``tile-signoff`` and ``top-signoff`` of ``flow/Makefile``, which build
        each level to GDS and run ``signoff`` on it, then ``own-checks``. It
-       takes about six hours and has not been run in one piece. Each level
-       has been rebuilt from an empty folder and judged by its own commands
-       (see the README).
+       builds the two levels side by side (``make -j2``); from an empty
+       folder it took 3 h 11 min at the pinned thread counts and ended with
+       ``make signoff rc=0`` (commit ``ab295a8``, see
+       ``runs/stub_finder_route.rst``, '``make signoff`` in one piece').
    * - ``clean``
      - removes both levels' build folders
 

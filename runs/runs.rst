@@ -365,3 +365,17 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router and sign-off DRC)
      - 711,343 (sign-off)
      - ``stub_finder_route.rst``
+   * - ``make signoff`` from an empty folder, both levels side by side
+     - both
+     - ab295a8
+     - tile ``SIGNOFF PASS`` (run R's DEF); top GDS (run AB's final database
+       and DEF) and full sign-off (``SIGNOFF OPEN``: goals only, every
+       figure as run AB's); own checks pass; ``make signoff rc=0`` after
+       3 h 11 min
+     - +0.061 (sign-off)
+     - 0 (sign-off)
+     - +0.041 (sign-off, fast corner)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 710,969 (sign-off)
+     - ``stub_finder_route.rst``

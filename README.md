@@ -117,11 +117,15 @@ Closed:
   an empty folder, wrote run R's tile DEF and run AB's final database and
   DEF byte for byte, and a GDS that KLayout's `strmcmp` finds equal to run
   AB's;
-- `make signoff` to its end in one make run (run AB, `499e8be`,
-  `make signoff rc=0`): the tile's `SIGNOFF PASS`, the top's rebuilt closing
-  ECO, final stage and GDS, the top's `SIGNOFF OPEN` (goals only) and the
-  project's own checks, on the stages that an earlier `make signoff` had
-  built from an empty folder (see the open list for what is not yet shown);
+- `make signoff` from an empty folder to its end in one piece: at commit
+  `ab295a8`, in a fresh clone, with both levels side by side (`make -j2`),
+  from 15:57 to 19:08 UTC on 2026-12-27 (3 h 11 min at the pinned thread
+  counts), ending `make signoff rc=0`: the tile's `SIGNOFF PASS` on run R's
+  final DEF, run AB's final database and DEF byte for byte, the top's
+  `SIGNOFF OPEN` (goals only) with every figure of run AB's report, and the
+  project's own checks passing (runs/stub_finder_route.rst, '`make signoff`
+  in one piece'); before it, run AB (`499e8be`) had run every step in one
+  make run on the stages of an earlier empty-folder run;
 - at the top (run AB): setup and hold at every corner in both modes, reset
   removal, slew and capacitance, clock-pin slew, detailed routing without violations, DRC,
   LVS, the routing rules, antennas, IR drop, port buffers on every port,
@@ -143,22 +147,6 @@ Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
   measured, 547.95 possible at the specified period, 548.0 locked);
-- `make signoff` from an empty folder to its end in one piece. Its first run
-  from an empty folder (commit `44a596d`, 2026-12-27) rebuilt the tile to
-  run R's final DEF and `SIGNOFF PASS`, and the top to run AA's final
-  database and DEF, but the top's sign-off failed on two files that its
-  target did not build (the tile's final abstract and typical view). With
-  the target fixed, run AB ran every step to `make signoff rc=0` on that
-  run's stages, rebuilding only the closing ECO and what follows it. Built
-  one level after the other, a whole run takes about six hours at the
-  pinned thread counts; since `ab295a8` the target builds the two levels
-  side by side (`make -j2`). A run of it from an empty folder, started at
-  15:57 UTC on 2026-12-27, had passed the tile's sign-off (`SIGNOFF PASS`,
-  run R's DEF) and written run AB's final database and DEF byte for byte
-  2 h 19 min after its start, and ended the top's sign-off at 19:12 in
-  run AB's `SIGNOFF OPEN` (goals only); its own checks were still running
-  when these records were written and are not on record
-  (runs/stub_finder_route.rst, '`make signoff` in one piece').
 
 Known weaknesses that no check has failed yet:
 
@@ -247,6 +235,11 @@ Known weaknesses that no check has failed yet:
   the project's flat timing read -0.002 ns on `start_number[2]` from
   `lane_outer_data[63]`, as on probe re2 (-0.001 ns), so from that form the
   own checks fail (runs/stub_finder_route.rst, 'Rebuild re' and 'Probe re1');
+- each stage's stamp (`flow/Makefile`, `define stamp`) lists the files it
+  reads by the names that `md5sum` prints; the top's floorplan stamp names
+  the tile's early abstract, and its closing ECO's stamp the tile's antenna
+  view, by absolute path, so a build folder reached from another checkout
+  path rebuilds the top from its floorplan although no content changed;
 - `flow/top/floorplan.tcl` divides the tile's height by the row height in
   floating point, and 846.72 / 3.78 comes out a little over 224, so the tile
   row is 225 rows for a tile of 224. The spare row above the tiles holds 91
