@@ -66,7 +66,7 @@ cases:
 top:
 	$(MAKE) -f flow/Makefile top
 
-# Build the hand-off views of both levels: GDS, LEF, Liberty (tile), netlist, SPEF and SDC
+# Build the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 views:
 	$(MAKE) -f flow/Makefile tile-gds tile-views
 	$(MAKE) -f flow/Makefile top-views

@@ -59,6 +59,11 @@ in the repository.
      - ``build/stub_finder/stub_finder.gds``, ``stub_finder.lef``
      - routed top with the tiles' layout; top run AB, not signed off
        (``SIGNOFF OPEN`` on the throughput goal alone, see the README)
+   * - top Liberty
+     - ``make -f flow/Makefile top-views``
+     - ``build/stub_finder/stub_finder_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the final top database with extracted wires, one
+       corner per file (``flow/top/timing_view.tcl``)
    * - SPEF, SDC and routed netlists
      - ``make views``
      - ``build/LEVEL/LEVEL.spef``, ``LEVEL.sdc``, ``LEVEL.v``
@@ -67,6 +72,20 @@ in the repository.
 The views for the top must come from the tile after its clock tree, because a
 view of the placed tile carries an unbuffered clock net. By default
 ``make views`` writes them from the final database (``10_final``).
+
+Each Liberty view is written in an OpenROAD session of its own corner,
+because with several corners loaded the fast view took the slow corner's
+delays. The views model the functional mode: ``scan_en`` and ``test_mode``
+are held low by case analysis and have no timing arcs, and the scan ports are
+timed as the functional constraints time them. The clock port carries the
+block's insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` (3.220 and 3.791 ns at the slow corner, 1.373 and
+1.667 ns at the fast one, in the top's views from the final database of run
+AB as rebuilt at commit ``ab295a8``), which the chip's clock tree must
+balance. Against the block's clock port, the inputs therefore have negative
+setup and large hold values, which that insertion delay offsets: at the slow
+corner the hold tables reach 2.946 ns (``lane_outer_data[56]``) and the setup
+tables lie between -2.837 and -0.140 ns.
 
 The targets of the top-level ``Makefile`` are these.
 

@@ -36,6 +36,9 @@ TOP_FINAL_TILE_LIB_SLOW := $(TOP_TILE_FINAL_DIR)/stub_tile_slow.lib
 TOP_FINAL_TILE_LIB_FAST := $(TOP_TILE_FINAL_DIR)/stub_tile_fast.lib
 TOP_FINAL_MACRO_LIBS_SLOW := $(filter-out $(TOP_TILE_LIB_SLOW),$(TOP_MACRO_LIBS_SLOW)) $(TOP_FINAL_TILE_LIB_SLOW)
 TOP_FINAL_MACRO_LIBS_FAST := $(filter-out $(TOP_TILE_LIB_FAST),$(TOP_MACRO_LIBS_FAST)) $(TOP_FINAL_TILE_LIB_FAST)
+# The typical corner serves only the top's own timing view.
+TOP_FINAL_MACRO_LIBS_TYP := $(SRAM_KIT)/lib/$(TOP_LANE_SRAM)_typ_1p20V_25C.lib \
+  $(SRAM_KIT)/lib/$(TOP_STUB_SRAM)_typ_1p20V_25C.lib $(TOP_TILE_FINAL_DIR)/stub_tile_typ.lib
 
 # Synthesis
 TOP_SYNTH_BLACKBOXES := stub_tile

@@ -367,13 +367,28 @@ $(TOP_ROUTED_IMAGE): $(TOP_BUILD)/final.odb $(ROOT)/flow/common/image.py
 
 # Hand-off views
 # The GDS merges the tile's own GDS and the kit's SRAM layouts into the streamed top.
-top-views: $(TOP_BUILD)/$(TOP).gds $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/final.v $(TOP_BUILD)/$(TOP).v
+top-views: $(TOP_BUILD)/$(TOP).gds $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/final.v $(TOP_BUILD)/$(TOP).v \
+  $(foreach corner,slow typ fast,$(TOP_BUILD)/$(TOP)_$(corner).lib)
 
 # Netlist, parasitics and constraints for hand-off
 $(TOP_BUILD)/$(TOP).v: $(TOP_BUILD)/final.odb $(ROOT)/flow/common/handoff.tcl $(ROOT)/$(TOP_FUNC_SDC)
 	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) CLOCK_TREE_BUILT=1 CORNERS=slow HANDOFF_NETLIST=$@ \
 	  HANDOFF_SPEF=$(TOP_BUILD)/$(TOP).spef HANDOFF_SDC=$(TOP_BUILD)/$(TOP).sdc \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/handoff.tcl 2>&1 | tee $(TOP_BUILD)/logs/handoff.log
+
+# Timing views of the functional mode, one session a corner
+# With several corners loaded, the fast view took the slow corner's delays. The constraints lose their port
+# drivers, because write_timing_model would count an input's driving cell into every arc.
+$(TOP_BUILD)/view.sdc: $(ROOT)/$(TOP_FUNC_SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/final.odb $(ROOT)/flow/top/timing_view.tcl $(ROOT)/flow/common/extract.tcl \
+  $(ROOT)/flow/common/scale_spef.py $(TOP_BUILD)/view.sdc $(TOP_TILE_FINAL_DIR)/stub_tile_%.lib
+	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) $(TOP_FINAL_LIBS_ENV) MACRO_LIBS_TYP="$(TOP_FINAL_MACRO_LIBS_TYP)" \
+	  FLOW_SDC=$(TOP_BUILD)/view.sdc CLOCK_TREE_BUILT=1 CORNERS=$* VIEW_LIB=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/top/timing_view.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/views_$*.log
+	@test -s $@ || { echo 'views: no timing view written'; exit 1; }
 
 $(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/final.odb $(ROOT)/flow/common/stream.py $(TOP_TILE_FINAL_DIR)/stub_tile.gds
 	@rm -f $@
