@@ -264,6 +264,7 @@ in `$PDK_ROOT`. The Murphi models need `rumur`.
 | `make -j2 proof` | the proof of the registered lane start decision against the RTL before it, and its mutant (outside CI, about 40 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile`, `make top` | the physical flow of each level |
+| `make views` | the hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC (`doc/integration.rst`) |
 | `make own-checks` | the project's own sign-off scripts on the latest runs |
 | `make own-flat-summary` | writes `runs/flat_timing.txt` from the flat timing logs of `make own-checks` |
 | `make signoff` | rebuilds every level (the tile and the top side by side, `make -j2`), runs `signoff` on each and the project's own checks |
