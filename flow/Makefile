@@ -17,11 +17,12 @@ include $(ROOT)/flow/tile/settings.mk
 # Stage helpers
 # A stamp holds the checksum of the scripts and settings that a step reads besides its input, and it is
 # rewritten only when that changes, so a file that is touched but not changed redoes nothing.
+# Files are named relative to the checkout, so that a build folder stays current when the checkout moves.
 values = $(foreach name,$(1),$(name)=$($(name)))
 
 define stamp
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@cd $(ROOT) && { md5sum $(1); echo '$(2)'; } > $@.new
+	@cd $(ROOT) && { md5sum $(patsubst $(ROOT)/%,%,$(1)); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
