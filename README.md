@@ -235,11 +235,6 @@ Known weaknesses that no check has failed yet:
   the project's flat timing read -0.002 ns on `start_number[2]` from
   `lane_outer_data[63]`, as on probe re2 (-0.001 ns), so from that form the
   own checks fail (runs/stub_finder_route.rst, 'Rebuild re' and 'Probe re1');
-- each stage's stamp (`flow/Makefile`, `define stamp`) lists the files it
-  reads by the names that `md5sum` prints; the top's floorplan stamp names
-  the tile's early abstract, and its closing ECO's stamp the tile's antenna
-  view, by absolute path, so a build folder reached from another checkout
-  path rebuilds the top from its floorplan although no content changed;
 - `flow/top/floorplan.tcl` divides the tile's height by the row height in
   floating point, and 846.72 / 3.78 comes out a little over 224, so the tile
   row is 225 rows for a tile of 224. The spare row above the tiles holds 91
