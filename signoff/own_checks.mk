@@ -7,6 +7,8 @@ OWN_TILE_RUN ?= build/signoff/stub_tile
 # tree, repair and hold cells on top (60.8% in run L).
 OWN_TILE_ODB ?= build/stub_tile/6_place.odb
 OWN_TOP_ODB ?= build/stub_finder/final.odb
+# Pin alignment is judged on the placed top, before hold buffers and diodes join the readout nets.
+OWN_TOP_PLACED_ODB ?= build/stub_finder/8_place.odb
 OWN_TILE_CHAINS ?= build/stub_tile/reports/scan_chains.txt
 OWN_TOP_CHAINS ?= build/stub_finder/reports/scan_chains.txt
 OWN_REPORTS ?= build/checks
@@ -16,9 +18,10 @@ OWN_MODES := func shift
 OWN_CORNERS := slow fast
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-OWN_CHECKS := own-flat-timing own-clock-skew own-scan-shift own-xcheck own-floorplan own-clock-slew
+OWN_CHECKS := own-flat-timing own-clock-skew own-scan-shift own-xcheck own-floorplan own-pin-alignment own-tm2-spacing \
+  own-clock-slew
 
-.PHONY: own-checks own-flat-summary $(OWN_CHECKS)
+.PHONY: own-checks own-flat-summary own-bad-copies $(OWN_CHECKS)
 
 # Run every check, and fail at the end if any failed
 own-checks:
@@ -77,6 +80,34 @@ own-xcheck:
 own-floorplan:
 	TILE_ODB=$(OWN_TILE_ODB) TOP_ODB=$(OWN_TOP_ODB) FLOORPLAN_REPORTS=$(OWN_REPORTS)/floorplan \
 	  openroad -python -no_init -no_splash signoff/floorplan_check.py
+
+# Tile edge pins against their neighbors' and the readout ports
+own-pin-alignment:
+	@mkdir -p $(OWN_REPORTS)/layout
+	STAGE_INPUT=$(OWN_TOP_PLACED_ODB) ALIGNMENT=$(OWN_REPORTS)/layout/pin_alignment.txt TOP_EDGE_PIN_LAYER=Metal3 \
+	  openroad -python -no_init -no_splash flow/top/check_alignment.py
+
+# TopMetal2 wide-line spacing (TM2.bR) in the final straps and ring
+own-tm2-spacing:
+	@mkdir -p $(OWN_REPORTS)/layout
+	STAGE_INPUT=$(OWN_TOP_ODB) TM2_REPORT=$(OWN_REPORTS)/layout/tm2_spacing.txt \
+	  openroad -python -no_init -no_splash flow/top/check_tm2.py
+
+# Both layout checks on bad copies of the top, each of which they must fail
+own-bad-copies:
+	@mkdir -p $(OWN_REPORTS)/bad; failed=0; \
+	BAD_KIND=tm2 BAD_INPUT=$(OWN_TOP_ODB) BAD_OUTPUT=$(OWN_REPORTS)/bad/tm2.odb \
+	  openroad -python -no_init -no_splash signoff/bad_copy.py || exit 1; \
+	if STAGE_INPUT=$(OWN_REPORTS)/bad/tm2.odb TM2_REPORT=$(OWN_REPORTS)/bad/tm2_spacing.txt \
+	  openroad -python -no_init -no_splash flow/top/check_tm2.py; then failed=1; fi; \
+	grep -q "^violations [1-9]" $(OWN_REPORTS)/bad/tm2_spacing.txt || failed=1; \
+	BAD_KIND=alignment BAD_INPUT=$(OWN_TOP_PLACED_ODB) BAD_OUTPUT=$(OWN_REPORTS)/bad/alignment.odb \
+	  openroad -python -no_init -no_splash signoff/bad_copy.py || exit 1; \
+	if STAGE_INPUT=$(OWN_REPORTS)/bad/alignment.odb ALIGNMENT=$(OWN_REPORTS)/bad/pin_alignment.txt \
+	  TOP_EDGE_PIN_LAYER=Metal3 openroad -python -no_init -no_splash flow/top/check_alignment.py; then failed=1; fi; \
+	grep -q "^misaligned [1-9]" $(OWN_REPORTS)/bad/pin_alignment.txt || failed=1; \
+	if [ $$failed = 0 ]; then echo "bad_copies: PASS both checks fail their bad copies"; \
+	else echo "bad_copies: FAIL a check passed its bad copy"; exit 1; fi
 
 # Clock-pin slew, needed only where an SDC limits it
 own-clock-slew:

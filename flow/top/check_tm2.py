@@ -6,7 +6,7 @@ import sys
 import odb
 
 source = os.environ["STAGE_INPUT"]
-report = f"{os.environ['REPORT_DIR']}/7_tm2_spacing.txt"
+report = os.environ["TM2_REPORT"]
 wide = 5.0
 run_length = 50.0
 spacing = 5.0

@@ -82,7 +82,7 @@ $(TOP_BUILD)/7_pdn.odb: $(TOP_BUILD)/6_scan.odb $(TOP_BUILD)/7_pdn.md5
 	$(call run_openroad,flow/top/pdn.tcl)
 
 $(TOP_BUILD)/reports/7_tm2_spacing.txt: $(TOP_BUILD)/7_pdn.odb $(ROOT)/flow/top/check_tm2.py
-	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) $(OPENROAD) -python -no_init -no_splash -threads $(THREADS) \
+	cd $(ROOT) && STAGE_INPUT=$< TM2_REPORT=$@ $(OPENROAD) -python -no_init -no_splash -threads $(THREADS) \
 	  flow/top/check_tm2.py 2>&1 | tee $(TOP_BUILD)/logs/7_tm2_spacing.log
 
 # Placement
