@@ -34,7 +34,10 @@ routed netlist pass. Both levels are routed to GDS at full size, and both
 have a full `signoff` run on record (figures in `runs/signoff.csv`). The
 project's own checks pass on run AB: flat timing in both modes at both
 corners, clock skew (spread 0.589 ns against 0.6 at the slow corner), scan
-shift, the four-state check and the floorplan check.
+shift, the four-state check, the floorplan check, the pin alignment on the
+placed top and the TopMetal2 spacing rule TM2.bR (the last two in
+`make signoff` since commit `f12d36e`, run on run AB's databases as rebuilt
+by the side-by-side run).
 
 RTL freeze was declared at commit `f490308`. One change came after it, with
 the reason that the freeze asks for: commit `29c21c6` reads a candidate
@@ -76,6 +79,12 @@ sign-off result as run AA.
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | f490308 |
 | tile cells | about 30,000 planned | 20,278 logic cells without buffers and ties (22,138 with them), against the sign-off bar of 45,000 | tile sign-off, size | f490308 |
 | top's own cells | about 26,000 planned | 24,035 logic cells without buffers and ties (26,271 with them), against the sign-off bar of 39,000 | top sign-off, size | 29c21c6 |
+| pin alignment, placed top | each tile edge pin on its neighbor's layer and track; readout ports on tile 0's and tile 3's tracks | 642 nets, 0 misaligned (192 readout ports through their port buffer), all on Metal3 | own pin alignment on top AB's placed database | f12d36e |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide for over 50 um, straps and rings included | 58 TopMetal2 shapes, closest wide pair 5.0 um (the two rings), none closer | own TM2 check on top AB's final database | f12d36e |
+| readout bus | exactly 4 cycles | 4: the top bench compares `readout_out` in every cycle after reset with `readout_in` four cycles earlier | top bench, sign-off | 499e8be |
+| neighbor links | one cycle | every link path, both directions between each pair, is a single-cycle path that passes flat timing in both modes at both corners | own flat timing on tile R and top AB | 499e8be |
+| signal layers | tiles Metal1 to Metal4, top Metal1 to Metal5 | tile wiring on Metal2 to Metal4 only; top wiring on Metal2 to Metal5, none on TopMetal1 or TopMetal2 | tile run R, top run AB, sign-off | 499e8be |
+| scan shift | 25 MHz | shift mode at 40 ns: top setup +24.585 ns, hold +0.041 ns; tile setup +25.964 ns, hold +0.061 ns | tile run R, top run AB, sign-off | 499e8be |
 | tile utilization | 50% | 53.1% placed | own floorplan check on tile R | 2ddbc83 |
 | channels between tiles | <= 25 um | 20.16 um | own floorplan check on top AB | 499e8be |
 | outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top run AB | 499e8be |
