@@ -299,8 +299,9 @@ every check of ``signoff`` but the throughput goal, whose locked limit of
 548.0 Mhits/s lies above the 547.95 Mhits/s that one hit per tile per cycle
 gives at 7.30 ns, so the block as a whole is not signed off. Setup, hold,
 DRC, LVS, antennas, IR drop and the clock checks pass, and so do the
-project's own flat timing, clock skew, scan shift and four-state checks. The
-README gives the figures, and ``signoff/pending`` the open item.
+project's own flat timing, clock skew, scan shift, four-state, floorplan,
+pin alignment and TopMetal2 spacing checks. The README gives the figures,
+and ``signoff/pending`` the open item.
 
 The block was closed and signed off with the standard-cell Liberty of the
 OpenROAD platform for the kit (revision 0.1.3). The kit's own copy is a newer
