@@ -667,7 +667,9 @@ edge. Every east pin lies on the same Metal3 track as the west pin of the
 neighbor that it connects to. The north edge carries the feed, stub,
 configuration, clock, reset and scan pins on Metal2 and Metal4 alternately,
 at a spacing of 2 tracks (0.96 um). The run record *Top placement, first
-pass* found 642 of 642 channel nets aligned and straight.
+pass* found 642 of 642 channel nets aligned and straight, and
+``make own-checks`` (``own-pin-alignment``) finds the same on the placed top
+of run AB.
 
 Power grid
 ----------
@@ -710,7 +712,9 @@ The 3% static drop of the requirements is shared out with 1% in the tile and
 Tiles route no signal above Metal4. Where a TopMetal2 line is wider than 5 um
 and runs beside another for over 50 um, the two must be 5 um apart (the kit's
 rule TM2.bR). The grid keeps this spacing for its 5 um ring and straps too,
-and the flow's own measurement found 5.0 um at the closest wide pair.
+and the project's own check (``make own-checks``, ``own-tm2-spacing``)
+finds 5.0 um at the closest wide pair, the two rings, in run AB's final
+database.
 
 At sign-off the worst static drop is 0.10% in the tile (tile run R) and
 0.071% in the top (top runs AA and AB), well inside the 1% and 2% shares. Sign-off
