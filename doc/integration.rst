@@ -85,7 +85,11 @@ AB as rebuilt at commit ``ab295a8``), which the chip's clock tree must
 balance. Against the block's clock port, the inputs therefore have negative
 setup and large hold values, which that insertion delay offsets: at the slow
 corner the hold tables reach 2.946 ns (``lane_outer_data[56]``) and the setup
-tables lie between -2.837 and -0.140 ns.
+tables lie between -2.837 and -0.140 ns. The top's views were read for their
+pins (all 536 of the DEF, every signal pin with arcs but ``scan_en`` and
+``test_mode``) and for the order of their corners, but no design has been
+timed with them against the block's own sign-off, so their accuracy as a
+model is not shown.
 
 The targets of the top-level ``Makefile`` are these.
 
