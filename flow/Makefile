@@ -297,7 +297,10 @@ $(ROOT)/runs/$(TILE)_routed.png: $(TILE_BUILD)/reports/10_final.png
 # GDS
 tile-gds: $(TILE_BUILD)/$(TILE).gds
 
-$(TILE_BUILD)/$(TILE).gds: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/common/stream.py
+$(TILE_BUILD)/stream.md5: FORCE
+	$(call stamp,flow/common/stream.py,)
+
+$(TILE_BUILD)/$(TILE).gds: $(TILE_BUILD)/10_final.odb $(TILE_BUILD)/stream.md5
 	@rm -f $@
 	cd $(ROOT) && STREAM_INPUT=$(TILE_BUILD)/10_final.def STREAM_OUTPUT=$@ DESIGN_NAME=$(TILE) \
 	  $(KLAYOUT) -zz -r flow/common/stream.py 2>&1 | tee $(TILE_BUILD)/logs/stream.log
@@ -319,22 +322,31 @@ $(TILE_BUILD)/$(TILE).v: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/common/handoff.
 	  HANDOFF_SPEF=$(TILE_BUILD)/$(TILE).spef HANDOFF_SDC=$(TILE_BUILD)/$(TILE).sdc \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/handoff.tcl 2>&1 | tee $(TILE_BUILD)/logs/handoff.log
 
-$(TILE_BUILD)/view.sdc: $(ROOT)/$(TILE_FUNC_SDC)
-	grep -v '^set_driving_cell' $< > $@
+# The view constraints and the stamp of the view scripts keep their dates while their content stays, so
+# that a new checkout does not redo the views and every step that reads them.
+$(TILE_BUILD)/view.sdc: FORCE
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $(ROOT)/$(TILE_FUNC_SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(ROOT)/flow/tile/views.tcl $(ROOT)/flow/common/extract.tcl \
-  $(ROOT)/flow/common/scale_spef.py $(TILE_BUILD)/view.sdc
+$(TILE_BUILD)/views.md5: FORCE
+	$(call stamp,flow/common/open.tcl flow/tile/views.tcl flow/common/extract.tcl flow/common/scale_spef.py,)
+
+$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_BUILD)/views.md5 $(TILE_BUILD)/view.sdc
 	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) FLOW_SDC=$(TILE_BUILD)/view.sdc CLOCK_TREE_BUILT=1 CORNERS=$* VIEW_LIB=$@ \
 	  VIEW_PARASITICS=extract $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/tile/views.tcl 2>&1 \
 	  | tee $(TILE_BUILD)/logs/views_$*.log
 
-$(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(ROOT)/flow/tile/views.tcl
+$(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_BUILD)/views.md5
 	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) CLOCK_TREE_BUILT=1 CORNERS=slow VIEW_LEF=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/tile/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_lef.log
 
 # Antenna view: the gate, diffusion and wire areas behind each signal pin, which the tile's abstract
 # lacks (flow/tile/antenna_view.py); the top's closing ECO reads it.
-$(TILE_BUILD)/$(TILE)_antenna.txt: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/tile/antenna_view.py
+$(TILE_BUILD)/antenna_view.md5: FORCE
+	$(call stamp,flow/tile/antenna_view.py,)
+
+$(TILE_BUILD)/$(TILE)_antenna.txt: $(TILE_BUILD)/10_final.odb $(TILE_BUILD)/antenna_view.md5
 	cd $(ROOT) && $(PYTHON) flow/tile/antenna_view.py $(TILE_BUILD)/10_final.def $(SC_LEF) $(TECH_LEF) $@.new
 	mv $@.new $@
 
@@ -347,12 +359,12 @@ TILE_EARLY_VIEWS := $(TILE_EARLY)/$(TILE).lef $(TILE_EARLY)/$(TILE)_slow.lib $(T
 
 tile-early-views: $(TILE_EARLY_VIEWS)
 
-$(TILE_EARLY)/$(TILE)_%.lib: $(TILE_BUILD)/8_global_route.odb $(ROOT)/flow/tile/views.tcl $(TILE_BUILD)/view.sdc
+$(TILE_EARLY)/$(TILE)_%.lib: $(TILE_BUILD)/8_global_route.odb $(TILE_BUILD)/views.md5 $(TILE_BUILD)/view.sdc
 	@mkdir -p $(@D)
 	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) FLOW_SDC=$(TILE_BUILD)/view.sdc CLOCK_TREE_BUILT=1 CORNERS=$* VIEW_LIB=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/tile/views.tcl 2>&1 | tee $(@D)/views_$*.log
 
-$(TILE_EARLY)/$(TILE).lef: $(TILE_BUILD)/8_global_route.odb $(ROOT)/flow/tile/views.tcl
+$(TILE_EARLY)/$(TILE).lef: $(TILE_BUILD)/8_global_route.odb $(TILE_BUILD)/views.md5
 	@mkdir -p $(@D)
 	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) CLOCK_TREE_BUILT=1 CORNERS=slow VIEW_LEF=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/tile/views.tcl 2>&1 | tee $(@D)/views_lef.log

@@ -379,18 +379,26 @@ $(TOP_BUILD)/$(TOP).v: $(TOP_BUILD)/final.odb $(ROOT)/flow/common/handoff.tcl $(
 # Timing views of the functional mode, one session a corner
 # With several corners loaded, the fast view took the slow corner's delays. The constraints lose their port
 # drivers, because write_timing_model would count an input's driving cell into every arc.
-$(TOP_BUILD)/view.sdc: $(ROOT)/$(TOP_FUNC_SDC)
-	grep -v '^set_driving_cell' $< > $@
+$(TOP_BUILD)/view.sdc: FORCE
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $(ROOT)/$(TOP_FUNC_SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/final.odb $(ROOT)/flow/top/timing_view.tcl $(ROOT)/flow/common/extract.tcl \
-  $(ROOT)/flow/common/scale_spef.py $(TOP_BUILD)/view.sdc $(TOP_TILE_FINAL_DIR)/stub_tile_%.lib
+$(TOP_BUILD)/timing_view.md5: FORCE
+	$(call stamp,flow/common/open.tcl flow/top/timing_view.tcl flow/common/extract.tcl flow/common/scale_spef.py,)
+
+$(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/timing_view.md5 $(TOP_BUILD)/view.sdc \
+  $(TOP_TILE_FINAL_DIR)/stub_tile_%.lib
 	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) $(TOP_FINAL_LIBS_ENV) MACRO_LIBS_TYP="$(TOP_FINAL_MACRO_LIBS_TYP)" \
 	  FLOW_SDC=$(TOP_BUILD)/view.sdc CLOCK_TREE_BUILT=1 CORNERS=$* VIEW_LIB=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/top/timing_view.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/views_$*.log
 	@test -s $@ || { echo 'views: no timing view written'; exit 1; }
 
-$(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/final.odb $(ROOT)/flow/common/stream.py $(TOP_TILE_FINAL_DIR)/stub_tile.gds
+$(TOP_BUILD)/stream.md5: FORCE
+	$(call stamp,flow/common/stream.py,)
+
+$(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stream.md5 $(TOP_TILE_FINAL_DIR)/stub_tile.gds
 	@rm -f $@
 	cd $(ROOT) && STREAM_INPUT=$(TOP_BUILD)/final.def STREAM_OUTPUT=$@ DESIGN_NAME=$(TOP) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	  MACRO_GDS="$(TOP_MACRO_GDS)" $(KLAYOUT) -zz -r flow/common/stream.py 2>&1 | tee $(TOP_BUILD)/logs/stream.log
