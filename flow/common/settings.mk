@@ -4,7 +4,8 @@
 # OpenROAD runs with the address space's randomization off (setarch -R). With the addresses randomized,
 # the top's placement stage wrote one of two databases from the same input, which differ in the mirroring
 # step's result (HPWL 2,682,588.8 or 2,682,589.7 um); with it off, the stage wrote the run-Q chain's
-# database in five runs out of five (runs/stub_finder_route.rst, 'Repeatability'). A public OpenROAD
+# database in five runs out of five (runs/stub_finder_route.rst, 'Repeatability'). The fixed addresses
+# still follow the environment, so a checkout elsewhere can get the other database. A public OpenROAD
 # change ('dpl: make optimize_mirroring deterministic') names the cause: the step sorts nets of equal wire
 # length in the order of a table keyed by their addresses. Where the system refuses it (a container's syscall
 # filter may), the flow runs OpenROAD as it is and says so.

@@ -156,6 +156,25 @@ Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
   measured, 547.95 possible at the specified period, 548.0 locked);
+- the top's placement does not repeat across checkouts: its mirroring
+  step orders nets of equal length by their addresses, so it writes one of
+  two databases from the same input (runs/stub_finder_route.rst,
+  'Repeatability'). The flow runs OpenROAD under `setarch -R`, which fixes
+  the addresses for one environment only: the clones of runs AB and of the
+  side-by-side run gave run AB's form, but a fresh clone of `dafcb9c` gave
+  the other (rebuild re's) form, and its databases to `12_1_eco` equal
+  rebuild re's ('A fresh clone: the other placement under
+  `setarch -R`'). From that form the closing ECO of the current flow is
+  expected to stop after its first round, where probe re1 (that route,
+  taken by hand) ended in `SIGNOFF OPEN` on the goal alone (setup
+  +0.118 ns, hold +0.040 ns) but the project's flat timing read -0.002 ns on
+  `start_number[2]` from `lane_outer_data[63]` (probe re2: -0.001 ns). So
+  `make signoff` from a new checkout ends with a failing own check in such
+  an environment; the committed flow was not run to its end from that form.
+  One clock buffer on `start_number[2]` (probes fixA and fixB, not taken
+  in) made the closing ECO stop on the resizer's error `RSZ-0074` from that
+  form. The remedy still open is a placement that does not depend on
+  addresses, which moves the signed-off layout;
 
 Known weaknesses that no check has failed yet:
 
@@ -228,22 +247,6 @@ Known weaknesses that no check has failed yet:
 - the routes before the last ECO keep the short nets between the readout port
   buffers and the tiles out of antenna repair; only the later routes free
   them (`flow/top/eco_route.tcl`, `flow/top/eco_closing.tcl`);
-- the top's placement stage did not always repeat while OpenROAD ran with
-  randomized addresses: its mirroring step wrote one of two databases from
-  the same input (runs/stub_finder_route.rst, 'Repeatability'). The flow
-  now runs OpenROAD under `setarch -R`, with which the stage wrote the
-  run-Q chain's database in five runs out of five and rebuild rd repeated
-  run AA; where a system refuses `setarch -R`, the flow warns and the top's
-  placement may come out in the other form. From that form (rebuild re,
-  flow `287a71e`) the closing ECO stopped in its third round on the
-  resizer's error `RSZ-0074` while repairing the `rst_n` bypass path, which
-  only its old status saw. With the status of `499e8be` the stage stops
-  after its first round there (read by a probe on re's kept routes, not by
-  a run of the stage); that route, taken by hand as probe re1, ended in
-  `SIGNOFF OPEN` on the goal alone (setup +0.118 ns, hold +0.040 ns), but
-  the project's flat timing read -0.002 ns on `start_number[2]` from
-  `lane_outer_data[63]`, as on probe re2 (-0.001 ns), so from that form the
-  own checks fail (runs/stub_finder_route.rst, 'Rebuild re' and 'Probe re1');
 - `flow/top/floorplan.tcl` divides the tile's height by the row height in
   floating point, and 846.72 / 3.78 comes out a little over 224, so the tile
   row is 225 rows for a tile of 224. The spare row above the tiles holds 91
@@ -258,7 +261,7 @@ table of runs and links to their records.
 You need the installed sign-off command `signoff`, which is the project's
 sign-off, and OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog,
 KLayout, SymbiYosys with z3 (for `make proof`), Python 3 with pytest, `setarch` (util-linux; the flow runs
-OpenROAD under `setarch -R` so that its runs repeat), and the IHP SG13G2 kit
+OpenROAD under `setarch -R` so that its runs repeat in one environment), and the IHP SG13G2 kit
 in `$PDK_ROOT`. The Murphi models need `rumur`.
 
 | command | what it does |
