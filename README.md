@@ -37,7 +37,10 @@ corners, clock skew (spread 0.589 ns against 0.6 at the slow corner), scan
 shift, the four-state check, the floorplan check, the pin alignment on the
 placed top and the TopMetal2 spacing rule TM2.bR (the last two in
 `make signoff` since commit `f12d36e`, run on run AB's databases as rebuilt
-by the side-by-side run).
+by the side-by-side run). A new checkout does not always rebuild run AB:
+in one fresh clone the top's placement came out in its other form, from
+which the project's flat timing is expected to miss by 0.002 ns (see
+'Closed and open').
 
 RTL freeze was declared at commit `f490308`. One change came after it, with
 the reason that the freeze asks for: commit `29c21c6` reads a candidate
