@@ -379,3 +379,27 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router and sign-off DRC)
      - 710,969 (sign-off)
      - ``stub_finder_route.rst``
+   * - ``make signoff`` from a fresh clone, stopped during ``12_2_route``
+     - both
+     - dafcb9c
+     - tile ``SIGNOFF PASS`` (run R's DEF); top placement in the other form
+       (rebuild re's databases to ``12_1_eco``); stopped to free the cores
+     - tile +0.029 (sign-off); top not reached
+     - 0 (tile sign-off)
+     - tile +0.061 (sign-off)
+     - 0
+     - not reached
+     - not reached
+     - ``stub_finder_route.rst``
+   * - probe fixB: one clock buffer on ``start_number[2]``, from rebuild re's
+       ``12_4_route``
+     - ``stub_finder``
+     - branch of dafcb9c (not in the project)
+     - closing ECO stopped in round 2 (``RSZ-0074``)
+     - -0.122 (ECO status after round 1)
+     - not read
+     - +0.040 (ECO status after round 1)
+     - 0
+     - not read
+     - not read
+     - ``stub_finder_route.rst``
