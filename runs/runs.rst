@@ -403,3 +403,16 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - not read
      - not read
      - ``stub_finder_route.rst``
+   * - probe fixA: one clock buffer on ``start_number[2]``, from run AB's
+       ``12_4_route``
+     - ``stub_finder``
+     - branch of dafcb9c (not in the project)
+     - GDS and full sign-off (``SIGNOFF OPEN``: goals only); own clock skew
+       fails (spread 0.602 ns, shift-mode reset into tile 3 -0.603 ns)
+     - +0.075 (sign-off)
+     - 0 (sign-off)
+     - +0.040 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off DRC)
+     - 711,120 (sign-off)
+     - ``stub_finder_route.rst``

@@ -176,8 +176,10 @@ Open:
   an environment; the committed flow was not run to its end from that form.
   One clock buffer on `start_number[2]` (probes fixA and fixB, not taken
   in) made the closing ECO stop on the resizer's error `RSZ-0074` from that
-  form. The remedy still open is a placement that does not depend on
-  addresses, which moves the signed-off layout;
+  form, and from run AB's form it passed sign-off (goal alone open, setup
+  +0.075 ns) but failed the own clock skew at 0.602 ns. The remedy still
+  open is a placement that does not depend on addresses, which moves the
+  signed-off layout;
 
 Known weaknesses that no check has failed yet:
 
