@@ -220,7 +220,8 @@ Known weaknesses that no check has failed yet:
   Liberty limit on that pin is met;
 - clock skew passes with 0.011 ns to spare on the spread (0.589 ns in runs
   AA and AB, 0.551 in run Y), and the shift-mode reset paths into tile 3 with 0.006
-  ns (-0.594 ns); no step of the closing ECO aims at the spread, and its
+  ns (-0.594 ns), and one more clock buffer with a new route took probe fixA
+  to 0.602 ns; no step of the closing ECO aims at the spread, and its
   step that delays early clock pins measures their arrival on the route
   before its own, which moves them: the earliest top register
   (`u_sorter.u_queue.g_entry[5].entry[6]`) arrives at 3.530 ns in run AA,
