@@ -172,8 +172,8 @@ Open:
   taken by hand) ended in `SIGNOFF OPEN` on the goal alone (setup
   +0.118 ns, hold +0.040 ns) but the project's flat timing read -0.002 ns on
   `start_number[2]` from `lane_outer_data[63]` (probe re2: -0.001 ns). So
-  `make signoff` from a new checkout is expected to end with a failing own check in such
-  an environment; the committed flow was not run to its end from that form.
+  `make signoff` from a new checkout is expected to end with a failing own
+  check in such an environment; the committed flow was not run to its end from that form.
   One clock buffer on `start_number[2]` (probes fixA and fixB, not taken
   in) made the closing ECO stop on the resizer's error `RSZ-0074` from that
   form, and from run AB's form it passed sign-off (goal alone open, setup
