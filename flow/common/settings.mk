@@ -8,7 +8,10 @@
 # still follow the environment, so a checkout elsewhere can get the other database. A public OpenROAD
 # change ('dpl: make optimize_mirroring deterministic') names the cause: the step sorts nets of equal wire
 # length in the order of a table keyed by their addresses. Where the system refuses it (a container's syscall
-# filter may), the flow runs OpenROAD as it is and says so.
+# filter may), the flow runs OpenROAD as it is and says so. The fixed addresses did not carry across
+# checkouts, so the top mirrors its cells in an order taken from names instead (flow/top/mirroring.tcl);
+# the tile's placement and clock tree stages wrote the same database in four runs each with randomized
+# addresses (runs/stub_finder_route.rst, 'Mirroring in name order').
 NO_ASLR := $(shell setarch -R true >/dev/null 2>&1 && echo setarch -R)
 ifeq ($(NO_ASLR),)
 $(warning setarch -R is refused here: OpenROAD runs with randomized addresses, and placement may not repeat)

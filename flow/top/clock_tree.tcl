@@ -202,7 +202,9 @@ repair_hold
 
 # Legalize
 detailed_placement
-optimize_mirroring
+# Mirroring in an order taken from names (flow/top/mirroring.tcl)
+source flow/top/mirroring.tcl
+ordered_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

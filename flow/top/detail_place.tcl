@@ -14,4 +14,10 @@ proc buffer_ports {args} {
   estimate_parasitics -placement
   common_buffer_ports {*}$args
 }
+# The mirroring step takes its order from names (flow/top/mirroring.tcl), not from the objects' addresses.
+source flow/top/mirroring.tcl
+rename optimize_mirroring placer_optimize_mirroring
+proc optimize_mirroring {args} {
+  ordered_mirroring
+}
 source flow/common/detail_place.tcl

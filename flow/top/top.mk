@@ -116,7 +116,7 @@ $(TOP_BUILD)/8_3_ties.odb: $(TOP_BUILD)/8_2_scan_stitch.odb $(TOP_BUILD)/8_3_tie
 
 $(TOP_BUILD)/8_place.md5: FORCE
 	$(call stamp,flow/common/open.tcl flow/common/detail_place.tcl flow/top/detail_place.tcl flow/top/port_buffers.tcl \
-	  $(TOP_FUNC_SDC),$(call values,TOP_FREE_PORTS TOP_GATE_LATENCY TOP_PORT_BUFFER_CELL))
+	  flow/top/mirroring.tcl $(TOP_FUNC_SDC),$(call values,TOP_FREE_PORTS TOP_GATE_LATENCY TOP_PORT_BUFFER_CELL))
 
 $(TOP_BUILD)/8_place.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" PORT_BUFFER_CELL=$(TOP_PORT_BUFFER_CELL)
 $(TOP_BUILD)/8_place.odb: $(TOP_BUILD)/8_3_ties.odb $(TOP_BUILD)/8_place.md5
@@ -177,7 +177,7 @@ TOP_CORNER_REPORTS = $(foreach corner,slow fast,$(TOP_BUILD)/reports/$(1)_$(corn
 top-cts: $(TOP_BUILD)/9_cts.odb $(call TOP_CORNER_REPORTS,9_cts)
 
 $(TOP_BUILD)/9_cts.md5: FORCE $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
-	$(call stamp,flow/common/open.tcl flow/top/clock_tree.tcl flow/top/clock_balance.tcl $(TOP_FUNC_SDC) $(TOP_TILE_LIB_SLOW) \
+	$(call stamp,flow/common/open.tcl flow/top/clock_tree.tcl flow/top/clock_balance.tcl flow/top/mirroring.tcl $(TOP_FUNC_SDC) $(TOP_TILE_LIB_SLOW) \
 	  $(TOP_TILE_LIB_FAST),$(call values,TOP_FREE_PORTS TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_BUF_DISTANCE \
 	    TOP_CTS_BUFFERS TOP_CTS_ROOT_BUFFER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_FINE_RANGE TOP_HOLD_COARSE_CELLS \
 	    TOP_CLOCK_BALANCE_CELL TOP_CLOCK_BALANCE_TOLERANCE TOP_CLOCK_BALANCE_STEP TOP_CLOCK_BALANCE_DERATE))
