@@ -264,15 +264,18 @@ $(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/12_route.odb $(TOP_BUILD)/12_1_eco.md5 $
   $(TOP_FINAL_TILE_LIB_FAST)
 	$(call run_openroad,flow/top/eco_timing.tcl)
 
+# Route after the first ECO
+# As the route after the second ECO, with the readout port buffer nets freed for antenna repair and
+# kept again before the database is written (flow/top/eco_route.tcl).
 $(TOP_BUILD)/12_2_route.md5: FORCE
-	$(call stamp,flow/common/open.tcl flow/common/detail_route.tcl,\
-	  $(call values,TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_ECO_ANTENNA_ROUNDS ANTENNA_CELL))
+	$(call stamp,flow/common/open.tcl flow/common/detail_route.tcl flow/top/eco_route.tcl,\
+	  $(call values,TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_ECO_ANTENNA_ROUNDS ANTENNA_CELL) ROUTE_HOLD_READOUT=1)
 
 $(TOP_BUILD)/12_2_route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
-  ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS)
+  ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) ROUTE_HOLD_READOUT=1
 $(TOP_BUILD)/12_2_route.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/12_2_route.odb: $(TOP_BUILD)/12_1_eco.odb $(TOP_BUILD)/12_2_route.md5
-	$(call run_openroad,flow/common/detail_route.tcl)
+	$(call run_openroad,flow/top/eco_route.tcl)
 
 # Second timing ECO
 # It repeats the ECO on the ECO's route, with slew repaired to TOP_ECO2_MAX_TRANSITION first.
