@@ -79,15 +79,16 @@ delays. The views model the functional mode: ``scan_en`` and ``test_mode``
 are held low by case analysis and have no timing arcs, and the scan ports are
 timed as the functional constraints time them. The clock port carries the
 block's insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path`` (3.220 and 3.791 ns at the slow corner, 1.373 and
-1.667 ns at the fast one, in the top's views from the final database of run
-AB as rebuilt at commit ``ab295a8``), which the chip's clock tree must
-balance. Against the block's clock port, the inputs therefore have negative
-setup and large hold values, which that insertion delay offsets: at the slow
-corner the hold tables reach 2.946 ns (``lane_outer_data[56]``) and the setup
-tables lie between -2.837 and -0.140 ns. The top's views were read for their
+``max_clock_tree_path`` (3.255 and 3.809 ns at the slow corner, 1.397 and
+1.662 ns at the fast one, in the top's views from the final database of run
+AC at commit ``1c39790``), which the chip's clock tree must balance. Against
+the block's clock port, the inputs therefore have negative setup and large
+hold values, which that insertion delay offsets: at the slow corner of run
+AC's view the hold tables reach 2.896 ns (``lane_inner_data[76]``) and the
+setup tables lie between -2.814 and -0.145 ns. Run AB's views were read for their
 pins (all 536 of the DEF, every signal pin with arcs but ``scan_en`` and
-``test_mode``) and for the order of their corners, but no design has been
+``test_mode``) and for the order of their corners (run AC's slow view has
+536 pin groups as well; its arcs were not read one by one), but no design has been
 timed with them against the block's own sign-off, so their accuracy as a
 model is not shown.
 

@@ -416,3 +416,30 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (sign-off DRC)
      - 711,120 (sign-off)
      - ``stub_finder_route.rst``
+   * - run AC: the top's cells mirrored in name order, rebuilt from
+       ``8_place`` on a copy of run AB's build, the route after the first
+       ECO with the readout nets freed for antenna repair
+     - ``stub_finder``
+     - 1c39790
+     - GDS and full sign-off (``SIGNOFF OPEN``: goals only); own checks
+       pass; a second clone with randomized addresses wrote the same
+       databases from ``8_place`` to ``12_3_eco``
+     - +0.094 (sign-off)
+     - 0 (sign-off)
+     - +0.039 (sign-off, fast corner)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 710,352 (sign-off)
+     - ``stub_finder_route.rst``
+   * - run AC's first attempt, flow of ``c99971b``
+     - ``stub_finder``
+     - c99971b
+     - stopped in the route after the first ECO (``ODB-0373`` on
+       ``port_net_readout_out_54`` in antenna repair), in both clones
+     - -0.402 (first ECO's estimate)
+     - not read
+     - -0.349 (first ECO's estimate)
+     - not read
+     - not reached
+     - not reached
+     - ``stub_finder_route.rst``

@@ -12,7 +12,7 @@ hardened tile (`stub_tile`) and ten SRAM macros.
 
 ![routed top](runs/stub_finder_routed.png)
 
-The picture shows the routed top of run AB: the ten SRAMs in two rows of five
+The picture shows the routed top of run AC: the ten SRAMs in two rows of five
 columns, the top's logic in the bands between them and above the tiles, and
 the four tiles along the south edge with 20.16 um channels between them. It
 is drawn by `flow/common/image.py` from the final DEF.
@@ -21,26 +21,30 @@ is drawn by `flow/common/image.py` from the final DEF.
 
 The tile is **signed off**: `signoff` on tile run R ends in
 `SIGNOFF PASS stub_tile` (28 passed), and tile run C, rebuilt from an empty
-folder, wrote the same final DEF. The top (run AB, the closing ECO on run Q's
-route) ends in `SIGNOFF OPEN stub_finder (not signed off): 29 passed; open:
-goals`: every check passes except the throughput goal, whose locked limit
-(548.0 Mhits/s) misstates the requirement, since one hit per tile per cycle
-at the specified 7.30 ns is 547.95 Mhits/s, which the design reaches. So the
-whole design is **not signed off**, and stands open on that one item alone,
-listed in `signoff/pending`. Setup (+0.061 ns), hold (+0.041 ns), reset
+folder, wrote the same final DEF. The top (run AC, commit `1c39790`) ends in
+`SIGNOFF OPEN stub_finder (not signed off): 28 passed; open: goals`: every
+check passes except the throughput goal, whose locked limit (548.0 Mhits/s)
+misstates the requirement, since one hit per tile per cycle at the
+specified 7.30 ns is 547.95 Mhits/s, which the design reaches. So the whole
+design is **not signed off**, and stands open on that one item alone,
+listed in `signoff/pending`. Setup (+0.094 ns), hold (+0.039 ns), reset
 removal, slew and capacitance, clock-pin slew, antennas, DRC, LVS, the
 routing rules, IR drop, port buffers, equivalence and the benches on the
 routed netlist pass. Both levels are routed to GDS at full size, and both
 have a full `signoff` run on record (figures in `runs/signoff.csv`). The
-project's own checks pass on run AB: flat timing in both modes at both
-corners, clock skew (spread 0.589 ns against 0.6 at the slow corner), scan
+project's own checks pass on run AC: flat timing in both modes at both
+corners, clock skew (spread 0.552 ns against 0.6 at the slow corner), scan
 shift, the four-state check, the floorplan check, the pin alignment on the
-placed top and the TopMetal2 spacing rule TM2.bR (the last two in
-`make signoff` since commit `f12d36e`, run on run AB's databases as rebuilt
-by the side-by-side run). A new checkout does not always rebuild run AB:
-in one fresh clone the top's placement came out in its other form, from
-which the project's flat timing is expected to miss by 0.002 ns (see
-'Closed and open').
+placed top and the TopMetal2 spacing rule TM2.bR.
+
+Run AC is the first top built with the top's cells mirrored in an order
+taken from names (`flow/top/mirroring.tcl`, commit `c99971b`). The placer's
+own mirroring step had broken ties by the objects' addresses, so a new
+checkout could get one of two placements (runs AA and AB had one, a fresh
+clone the other). Two clones at different paths, one of them with
+randomized addresses, wrote the same databases for every stage that both
+ran, from the placement to the second timing ECO
+(`runs/stub_finder_route.rst`, 'Mirroring in name order (run AC)').
 
 RTL freeze was declared at commit `f490308`. One change came after it, with
 the reason that the freeze asks for: commit `29c21c6` reads a candidate
@@ -48,7 +52,14 @@ crossing through a whole element in `rtl/top/crossing_writer.sv`, because
 Icarus Verilog 13 could not compile the top for the project's four-state
 check; the benches, coverage and mutants pass on it, and so does the check.
 
-Run AB was made by `make signoff` at commit `499e8be` on the stages of a
+Run AC was made by `make -f flow/Makefile top-final top-views`, then
+`signoff run --record` and `make own-checks`, in a clone of commit `1c39790` whose
+build folder was a copy of run AB's; make rebuilt the top from its placement
+stage (`8_place`) on, whose scripts had changed. The flow of `c99971b`
+stopped at the route after the first ECO (00:35 UTC on 2026-12-28), which
+commit `1c39790` mended; from there make ran from 01:28 to 03:09, sign-off
+to 04:05, and the own checks after it. Run AB, the top on record before it, was made by
+`make signoff` at commit `499e8be` on the stages of a
 rebuild from an empty folder (see 'Closed and open'). Its closing ECO judges
 each route's setup and hold as sign-off's functional mode does, so it stopped
 after its second round, and its output is run AA's second-round route byte
@@ -72,11 +83,11 @@ sign-off result as run AA.
 |---|---|---|---|---|
 | tile setup, slow corner, 5% OCV, 0.22 ns uncertainty | worst slack >= 0 | +0.029 ns | tile run R, sign-off | 31954c9 |
 | tile hold, every corner | >= 0 | +0.061 ns (fast corner) | tile run R, sign-off | 31954c9 |
-| top setup, slow corner | worst slack >= 0 | +0.061 ns (feeder 0's `push` into writer 0) | top run AB, sign-off | 499e8be |
-| top hold, every corner | >= 0 | +0.041 ns worst (fast corner, both modes), +0.072 ns typical, +0.120 ns slow; reset removal passes | top run AB, sign-off | 499e8be |
-| flat timing, tile-to-tile and top-to-tile paths | >= 0 | passes in both modes at both corners: all 39 boundary groups (readout stages, both link directions, stub, feed, configuration, reset, scan), worst setup +0.061 ns, worst hold +0.041 ns; see `runs/flat_timing.txt` | own flat timing on tile R and top AB | 499e8be |
-| skew, tile-to-tile included | <= 0.6 ns | spread over all 20,994 clock pins 0.589 ns slow, 0.297 ns fast; every boundary group passes in both modes, the closest the shift-mode reset paths into tile 3 (-0.594 ns) | own clock skew on tile R and top AB | 499e8be |
-| clock-pin slew | 150 ps (sign-off, typical corner) | 129.03 ps worst over the top's 5,536 register clock pins | top run AB, sign-off | 499e8be |
+| top setup, slow corner | worst slack >= 0 | +0.094 ns (feeder 0's `stream_address[0]` into `cfg_data[25]`) | top run AC, sign-off | 1c39790 |
+| top hold, every corner | >= 0 | +0.039 ns worst (fast corner, both modes), +0.084 ns typical, +0.133 ns slow; reset removal passes | top run AC, sign-off | 1c39790 |
+| flat timing, tile-to-tile and top-to-tile paths | >= 0 | passes in both modes at both corners: all 39 boundary groups (readout stages, both link directions, stub, feed, configuration, reset, scan), worst setup +0.094 ns, worst hold +0.039 ns; see `runs/flat_timing.txt` | own flat timing on tile R and top AC | 1c39790 |
+| skew, tile-to-tile included | <= 0.6 ns | spread over all 20,994 clock pins 0.552 ns slow, 0.268 ns fast; every boundary group passes in both modes, the closest the shift-mode reset paths into tile 3 (-0.587 ns) | own clock skew on tile R and top AC | 1c39790 |
+| clock-pin slew | 150 ps (sign-off, typical corner) | 145.88 ps worst over the top's 5,536 register clock pins (`u_sorter.u_queue.g_entry[6].entry[12]`) | top run AC, sign-off | 1c39790 |
 | scan | 2 chains per tile, 12 at the top | every chain of both routed netlists shifts its pattern through | own scan shift on tile R and top AB | 499e8be |
 | peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | 29c21c6 |
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | f490308 |
@@ -84,17 +95,17 @@ sign-off result as run AA.
 | top's own cells | about 26,000 planned | 24,035 logic cells without buffers and ties (26,271 with them), against the sign-off bar of 39,000 | top sign-off, size | 29c21c6 |
 | pin alignment, placed top | each tile edge pin on its neighbor's layer and track; readout ports on tile 0's and tile 3's tracks | 642 nets, 0 misaligned (192 readout ports through their port buffer), all on Metal3 | own pin alignment on top AB's placed database | f12d36e |
 | TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide for over 50 um, straps and rings included | 58 TopMetal2 shapes, closest wide pair 5.0 um (the two rings), none closer | own TM2 check on top AB's final database | f12d36e |
-| readout bus | exactly 4 cycles | 4: the top bench compares `readout_out` in every cycle after reset with `readout_in` four cycles earlier | top bench, sign-off | 499e8be |
-| neighbor links | one cycle | every link path, both directions between each pair, is a single-cycle path that passes flat timing in both modes at both corners | own flat timing on tile R and top AB | 499e8be |
-| signal layers | tiles Metal1 to Metal4, top Metal1 to Metal5 | tile wiring on Metal2 to Metal4 only; top wiring on Metal2 to Metal5, none on TopMetal1 or TopMetal2 | tile run R, top run AB, sign-off | 499e8be |
-| scan shift | 25 MHz | shift mode at 40 ns: top setup +24.585 ns, hold +0.041 ns; tile setup +25.964 ns, hold +0.061 ns | tile run R, top run AB, sign-off | 499e8be |
+| readout bus | exactly 4 cycles | 4: the top bench compares `readout_out` in every cycle after reset with `readout_in` four cycles earlier | top bench, sign-off of run AC | 1c39790 |
+| neighbor links | one cycle | every link path, both directions between each pair, is a single-cycle path that passes flat timing in both modes at both corners | own flat timing on tile R and top AC | 1c39790 |
+| signal layers | tiles Metal1 to Metal4, top Metal1 to Metal5 | tile wiring on Metal2 to Metal4 only; top wiring on Metal2 to Metal5, none on TopMetal1 or TopMetal2 | tile run R, top run AC, sign-off | 1c39790 |
+| scan shift | 25 MHz | shift mode at 40 ns: top setup +24.494 ns, hold +0.039 ns; tile setup +25.964 ns, hold +0.061 ns | tile run R, top run AC, sign-off | 1c39790 |
 | tile utilization | 50% | 53.1% placed | own floorplan check on tile R | 2ddbc83 |
 | channels between tiles | <= 25 um | 20.16 um | own floorplan check on top AB | 499e8be |
-| outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top run AB | 499e8be |
-| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.071%, with each supply held ideal over its pin shapes | tile run R, top run AB, sign-off | 499e8be |
-| power | | tile 19.8 mW, top 148.4 mW (activity from a bench run without cell delays, glitches left out) | tile run R, top run AB, sign-off | 499e8be |
-| DRC and LVS | clean | tile clean in both; top DRC clean, LVS clean with the tiles as black boxes linked to the tile's own sign-off | tile run R, top run AB, sign-off | 499e8be |
-| antennas | ratio <= 200 | tile and top clean in sign-off; a stricter copy of the kit's deck (a probe, outside sign-off) reads at most 216.9 at an SRAM input in the top's GDS | tile run R, top run AB, sign-off and probe | 499e8be |
+| outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top run AC | 1c39790 |
+| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.072%, with each supply held ideal over its pin shapes | tile run R, top run AC, sign-off | 1c39790 |
+| power | | tile 19.8 mW, top 148.6 mW (activity from a bench run without cell delays, glitches left out) | tile run R, top run AC, sign-off | 1c39790 |
+| DRC and LVS | clean | tile clean in both; top DRC clean, LVS clean with the tiles as black boxes linked to the tile's own sign-off | tile run R, top run AC, sign-off | 1c39790 |
+| antennas | ratio <= 200 | tile and top clean in sign-off; a stricter copy of the kit's deck (a probe, outside sign-off) read at most 216.9 at an SRAM input in run AB's GDS, and was not run on run AC's | tile run R, top run AC, sign-off; probe on run AB | 1c39790 |
 
 The peak throughput target is 4 x 137 MHz, but at the specified period of
 7.30 ns one hit per tile per cycle is 547.95 Mhits/s, which the design
@@ -130,7 +141,7 @@ Closed:
   DEF byte for byte, and a GDS that KLayout's `strmcmp` finds equal to run
   AB's;
 - `make signoff` from an empty folder to its end in one piece: at commit
-  `ab295a8`, in a fresh clone, with both levels side by side (`make -j2`),
+  `ab295a8` (the flow before the mirroring in name order), in a fresh clone, with both levels side by side (`make -j2`),
   from 15:57 to 19:08 UTC on 2026-12-27 (3 h 11 min at the pinned thread
   counts), ending `make signoff rc=0`: the tile's `SIGNOFF PASS` on run R's
   final DEF, run AB's final database and DEF byte for byte, the top's
@@ -138,12 +149,20 @@ Closed:
   project's own checks passing (runs/stub_finder_route.rst, '`make signoff`
   in one piece'); before it, run AB (`499e8be`) had run every step in one
   make run on the stages of an earlier empty-folder run;
-- at the top (run AB): setup and hold at every corner in both modes, reset
+- the top's placement in name order (`flow/top/mirroring.tcl`, commit
+  `c99971b`): the placement stage wrote one database in three runs, two of
+  them with randomized addresses, and in run AC two clones at different
+  paths, one with randomized addresses, wrote the same database at each of
+  the stages that both ran, from `8_place` to `12_3_eco`
+  (runs/stub_finder_route.rst, 'Mirroring in name order (run AC)'); the
+  tile's placement and clock tree stages wrote run R's databases in four
+  runs each with randomized addresses;
+- at the top (run AC): setup and hold at every corner in both modes, reset
   removal, slew and capacitance, clock-pin slew, detailed routing without violations, DRC,
   LVS, the routing rules, antennas, IR drop, port buffers on every port,
   equivalence and the benches on the routed netlist;
-- flat timing and clock skew across the hierarchy on run AB (and on run
-  AA before it), in both modes at both corners;
+- flat timing and clock skew across the hierarchy on run AC (and on runs
+  AA and AB before it), in both modes at both corners;
 - the scan shift through all chains of both routed netlists;
 - the four-state reset check of both levels;
 - the registered lane start decision (commit `f490308`), proven equivalent
@@ -159,27 +178,15 @@ Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
   measured, 547.95 possible at the specified period, 548.0 locked);
-- the top's placement does not repeat across checkouts: its mirroring
-  step orders nets of equal length by their addresses, so it writes one of
-  two databases from the same input (runs/stub_finder_route.rst,
-  'Repeatability'). The flow runs OpenROAD under `setarch -R`, which fixes
-  the addresses for one environment only: the clones of runs AB and of the
-  side-by-side run gave run AB's form, but a fresh clone of `dafcb9c` gave
-  the other (rebuild re's) form, and its databases to `12_1_eco` equal
-  rebuild re's ('A fresh clone: the other placement under
-  `setarch -R`'). From that form the closing ECO of the current flow is
-  expected to stop after its first round, where probe re1 (that route,
-  taken by hand) ended in `SIGNOFF OPEN` on the goal alone (setup
-  +0.118 ns, hold +0.040 ns) but the project's flat timing read -0.002 ns on
-  `start_number[2]` from `lane_outer_data[63]` (probe re2: -0.001 ns). So
-  `make signoff` from a new checkout is expected to end with a failing own
-  check in such an environment; the committed flow was not run to its end from that form.
-  One clock buffer on `start_number[2]` (probes fixA and fixB, not taken
-  in) made the closing ECO stop on the resizer's error `RSZ-0074` from that
-  form, and from run AB's form it passed sign-off (goal alone open, setup
-  +0.075 ns) but failed the own clock skew at 0.602 ns. The remedy still
-  open is a placement that does not depend on addresses, which moves the
-  signed-off layout;
+- `make signoff` in one piece from an empty folder with the current flow
+  (commit `c99971b` and later) was not run: run AC rebuilt the top from its
+  placement stage on, in a clone whose build folder was a copy of run AB's,
+  whose stages before `8_place` the change leaves alone (their content
+  stamps matched, so make did not run them). Its stages after `12_3_eco`,
+  its sign-off and its own checks ran in one clone only, the other clone
+  having been stopped during `12_4_route`; the earlier placement's record
+  (the other form from a fresh clone, probes re1, re2, fixA and fixB) is
+  kept in runs/stub_finder_route.rst.
 
 Known weaknesses that no check has failed yet:
 
@@ -192,13 +199,15 @@ Known weaknesses that no check has failed yet:
   buffers ahead of each put them about 0.4 ns after their neighbours, and
   their input path from the lane ports still runs through an
   `sg13g2_a221oi_1` and an `sg13g2_nor4_2` driving about 50 fF each;
-  `start_number[2]` has no such chain and passes in runs AA and AB, but read
-  -0.001 ns and -0.002 ns in flat timing on probes re2 and re1;
+  `start_number[2]` has no such chain and passes in runs AA, AB and AC (in
+  run AC no flat path is under +0.094 ns), but read -0.001 ns and -0.002 ns
+  in flat timing on probes re2 and re1, from the earlier placement's other
+  form;
 - under the kit's own standard-cell Liberty (revision 0.1.4, newer than the
   platform's 0.1.3 that the flow and sign-off read), flat timing of runs AA
   and AB read setup -0.043 ns at the slow corner and hold -0.003 ns at the fast
   corner in both modes (run X: -0.080 and -0.011 ns); the margins hold only
-  for the views that sign-off uses;
+  for the views that sign-off uses; this comparison was not run on run AC;
 - a probe with a stricter copy of the kit's antenna deck (diodes of 0.16 um2
   or less and drivers joined only by a higher metal not counted; the copy
   is made by hand and is not part of the project or of sign-off) reads three
@@ -206,7 +215,8 @@ Known weaknesses that no check has failed yet:
   `u_inner_ram0` and 206.0 in `u_stub_ram0`, under the 220 that may stand.
   OpenROAD's checker reads the SRAMs' gate areas but not their
   `ANTENNAPARTIALMETALAREA`, so the flow's repair does not see the SRAMs'
-  own wiring (`runs/stub_finder_route.rst`);
+  own wiring (`runs/stub_finder_route.rst`); the probe was not run on run
+  AC's GDS;
 - the checker sees the tile's antenna values only in the closing ECO: the
   routes before it protect the tile's inputs by a diode beside each pin,
   which the router may join through a higher metal. The values reduce the
@@ -215,18 +225,18 @@ Known weaknesses that no check has failed yet:
   reads 206): it took buffers into tiles 2 and 3 that the probe did not ask
   for;
 - the four tile clock pins are driven by `sg13g2_buf_2` with 0.34 ns of slew
-  at the slow corner (run X's database; runs Y, AA and AB have the same buffers);
+  at the slow corner (run X's database; runs Y, AA and AB have the same
+  buffers; run AC's were not read);
   sign-off's clock-slew check counts register pins only, and the tile's
   Liberty limit on that pin is met;
-- clock skew passes with 0.011 ns to spare on the spread (0.589 ns in runs
-  AA and AB, 0.551 in run Y), and the shift-mode reset paths into tile 3 with 0.006
-  ns (-0.594 ns), and one more clock buffer with a new route took probe fixA
-  to 0.602 ns; no step of the closing ECO aims at the spread, and its
-  step that delays early clock pins measures their arrival on the route
-  before its own, which moves them: the earliest top register
-  (`u_sorter.u_queue.g_entry[5].entry[6]`) arrives at 3.530 ns in run AA,
-  against 3.564 ns for the earliest in run Y, while the latest pins (tile 0's
-  FIFO and `start_number[1]`, behind its useful-skew chain) stand at 4.119 ns;
+- clock skew passes in run AC with 0.048 ns to spare on the spread
+  (0.552 ns; 0.589 ns in runs AA and AB), and the shift-mode reset paths
+  into tile 3 with 0.013 ns (-0.587 ns); in run AB's layout one more clock
+  buffer with a new route took probe fixA to 0.602 ns; no step of the
+  closing ECO aims at the spread, and its step that delays early clock pins
+  measures their arrival on the route before its own, which moves them;
+- the clock-pin slew at the typical corner reads 145.88 ps in run AC
+  against the limit of 150 ps (129.03 ps in run AB);
 - the closing ECO's status judges setup and hold in the functional mode
   only (since `499e8be`; before it, freed test controls opened a path of
   neither mode, which kept the rounds running to their limit); the shift
