@@ -88,19 +88,19 @@ sign-off result as run AA.
 | flat timing, tile-to-tile and top-to-tile paths | >= 0 | passes in both modes at both corners: all 39 boundary groups (readout stages, both link directions, stub, feed, configuration, reset, scan), worst setup +0.094 ns, worst hold +0.039 ns; see `runs/flat_timing.txt` | own flat timing on tile R and top AC | 1c39790 |
 | skew, tile-to-tile included | <= 0.6 ns | spread over all 20,994 clock pins 0.552 ns slow, 0.268 ns fast; every boundary group passes in both modes, the closest the shift-mode reset paths into tile 3 (-0.587 ns) | own clock skew on tile R and top AC | 1c39790 |
 | clock-pin slew | 150 ps (sign-off, typical corner) | 145.88 ps worst over the top's 5,536 register clock pins (`u_sorter.u_queue.g_entry[6].entry[12]`) | top run AC, sign-off | 1c39790 |
-| scan | 2 chains per tile, 12 at the top | every chain of both routed netlists shifts its pattern through | own scan shift on tile R and top AB | 499e8be |
+| scan | 2 chains per tile, 12 at the top | every chain of both routed netlists shifts its pattern through | own scan shift on tile R and top AC | 1c39790 |
 | peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | 29c21c6 |
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | f490308 |
 | tile cells | about 30,000 planned | 20,278 logic cells without buffers and ties (22,138 with them), against the sign-off bar of 45,000 | tile sign-off, size | f490308 |
 | top's own cells | about 26,000 planned | 24,035 logic cells without buffers and ties (26,271 with them), against the sign-off bar of 39,000 | top sign-off, size | 29c21c6 |
-| pin alignment, placed top | each tile edge pin on its neighbor's layer and track; readout ports on tile 0's and tile 3's tracks | 642 nets, 0 misaligned (192 readout ports through their port buffer), all on Metal3 | own pin alignment on top AB's placed database | f12d36e |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide for over 50 um, straps and rings included | 58 TopMetal2 shapes, closest wide pair 5.0 um (the two rings), none closer | own TM2 check on top AB's final database | f12d36e |
+| pin alignment, placed top | each tile edge pin on its neighbor's layer and track; readout ports on tile 0's and tile 3's tracks | 642 nets, 0 misaligned (192 readout ports through their port buffer), all on Metal3 | own pin alignment on top AC's placed database | 1c39790 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide for over 50 um, straps and rings included | 58 TopMetal2 shapes, closest wide pair 5.0 um (the two rings), none closer | own TM2 check on top AC's final database | 1c39790 |
 | readout bus | exactly 4 cycles | 4: the top bench compares `readout_out` in every cycle after reset with `readout_in` four cycles earlier | top bench, sign-off of run AC | 1c39790 |
 | neighbor links | one cycle | every link path, both directions between each pair, is a single-cycle path that passes flat timing in both modes at both corners | own flat timing on tile R and top AC | 1c39790 |
 | signal layers | tiles Metal1 to Metal4, top Metal1 to Metal5 | tile wiring on Metal2 to Metal4 only; top wiring on Metal2 to Metal5, none on TopMetal1 or TopMetal2 | tile run R, top run AC, sign-off | 1c39790 |
 | scan shift | 25 MHz | shift mode at 40 ns: top setup +24.494 ns, hold +0.039 ns; tile setup +25.964 ns, hold +0.061 ns | tile run R, top run AC, sign-off | 1c39790 |
 | tile utilization | 50% | 53.1% placed | own floorplan check on tile R | 2ddbc83 |
-| channels between tiles | <= 25 um | 20.16 um | own floorplan check on top AB | 499e8be |
+| channels between tiles | <= 25 um | 20.16 um | own floorplan check on top AC | 1c39790 |
 | outline | about 3:1 | 4254.24 x 1409.94 um (3.02:1) | top run AC | 1c39790 |
 | static IR drop | 1% tile, 2% top | tile 0.10%, top 0.072%, with each supply held ideal over its pin shapes | tile run R, top run AC, sign-off | 1c39790 |
 | power | | tile 19.8 mW, top 148.6 mW (activity from a bench run without cell delays, glitches left out) | tile run R, top run AC, sign-off | 1c39790 |
