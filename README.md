@@ -206,8 +206,9 @@ Known weaknesses that no check has failed yet:
 - under the kit's own standard-cell Liberty (revision 0.1.4, newer than the
   platform's 0.1.3 that the flow and sign-off read), flat timing of runs AA
   and AB read setup -0.043 ns at the slow corner and hold -0.003 ns at the fast
-  corner in both modes (run X: -0.080 and -0.011 ns); the margins hold only
-  for the views that sign-off uses; this comparison was not run on run AC;
+  corner in both modes (run X: -0.080 and -0.011 ns), and on run AC setup
+  -0.043 ns and hold -0.013 ns (the shift mode at the slow corner passes);
+  the margins hold only for the views that sign-off uses;
 - a probe with a stricter copy of the kit's antenna deck (diodes of 0.16 um2
   or less and drivers joined only by a higher metal not counted; the copy
   is made by hand and is not part of the project or of sign-off) reads three
