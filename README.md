@@ -105,7 +105,7 @@ sign-off result as run AA.
 | static IR drop | 1% tile, 2% top | tile 0.10%, top 0.072%, with each supply held ideal over its pin shapes | tile run R, top run AC, sign-off | 1c39790 |
 | power | | tile 19.8 mW, top 148.6 mW (activity from a bench run without cell delays, glitches left out) | tile run R, top run AC, sign-off | 1c39790 |
 | DRC and LVS | clean | tile clean in both; top DRC clean, LVS clean with the tiles as black boxes linked to the tile's own sign-off | tile run R, top run AC, sign-off | 1c39790 |
-| antennas | ratio <= 200 | tile and top clean in sign-off; a stricter copy of the kit's deck (a probe, outside sign-off) read at most 216.9 at an SRAM input in run AB's GDS, and was not run on run AC's | tile run R, top run AC, sign-off; probe on run AB | 1c39790 |
+| antennas | ratio <= 200 | tile and top clean in sign-off; a stricter copy of the kit's deck (a probe, outside sign-off) reads at most 229.5 at an SRAM input (`u_inner_ram3`) in the top's GDS (run AB: 216.9) | tile run R, top run AC, sign-off and probe | 1c39790 |
 
 The peak throughput target is 4 x 137 MHz, but at the specified period of
 7.30 ns one hit per tile per cycle is 547.95 Mhits/s, which the design
@@ -216,8 +216,10 @@ Known weaknesses that no check has failed yet:
   `u_inner_ram0` and 206.0 in `u_stub_ram0`, under the 220 that may stand.
   OpenROAD's checker reads the SRAMs' gate areas but not their
   `ANTENNAPARTIALMETALAREA`, so the flow's repair does not see the SRAMs'
-  own wiring (`runs/stub_finder_route.rst`); the probe was not run on run
-  AC's GDS;
+  own wiring (`runs/stub_finder_route.rst`); on run AC's GDS the probe
+  reads 216.9 at `u_inner_ram0` again, 202.2 and 229.5 at `u_inner_ram3`,
+  the last over the 220 that may stand (nearest pin `B_ADDR[5]`); sign-off's
+  antenna check passes on it;
 - the checker sees the tile's antenna values only in the closing ECO: the
   routes before it protect the tile's inputs by a diode beside each pin,
   which the router may join through a higher metal. The values reduce the
