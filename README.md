@@ -186,7 +186,11 @@ Open:
   its sign-off and its own checks ran in one clone only, the other clone
   having been stopped during `12_4_route`; the earlier placement's record
   (the other form from a fresh clone, probes re1, re2, fixA and fixB) is
-  kept in runs/stub_finder_route.rst.
+  kept in runs/stub_finder_route.rst;
+- the stricter antenna probe (outside sign-off, listed below) reads 229.5
+  beside `u_inner_ram3`'s `B_ADDR[5]` in run AC's GDS, over the 220 that
+  the sign-off command's help on closing lets stand under such a deck (run
+  AB: 216.9 at most); no ECO was run for it.
 
 Known weaknesses that no check has failed yet:
 
