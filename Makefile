@@ -12,9 +12,9 @@ CI_OUT := build/ci
 # Checks run on every change
 test: unit bench tile flow-check early floorplan-check
 
-# Run the unit tests of the reference model and of the tile's antenna view
+# Run the unit tests of the reference model, of the tile's antenna view and of the SRAM antenna procs
 unit:
-	$(PYTHON) -m pytest -q model flow/tile
+	$(PYTHON) -m pytest -q model flow/tile flow/top
 
 # Run the benches, mutants and coverage, the sign-off groups of function, on both levels
 bench:

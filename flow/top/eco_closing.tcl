@@ -485,6 +485,10 @@ if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)] && $::env(ECO_MACRO_OUTPUT_CAP) ne
 # tile's gate and diffusion areas (flow/top/tile_antenna.tcl, from the tile's antenna view).
 source flow/top/tile_antenna.tcl
 tile_antenna_load stub_tile $::env(TILE_ANTENNA_VIEW) $::env(TILE_ANTENNA_LIMIT) $::env(TILE_ANTENNA_FLOOR)
+# The SRAMs' own wiring behind their inputs (flow/top/macro_antenna.tcl): the repairs below also mend
+# each SRAM input whose ratio outside plus the SRAM's own exceeds MACRO_ANTENNA_LIMIT.
+source flow/top/macro_antenna.tcl
+macro_antenna_load $::env(MACRO_ANTENNA_LEFS)
 
 # Antenna violations that the route's repair left
 # In run Q the route's three rounds of repair left three nets over the ratio of 200: two lane inputs on
@@ -499,6 +503,9 @@ tile_antenna_load stub_tile $::env(TILE_ANTENNA_VIEW) $::env(TILE_ANTENNA_LIMIT)
 proc eco_gate_area {master pin_name} {
   if {[$master isBlock]} {
     set key "[$master getName]/$pin_name"
+    if {[dict exists $::macro_antenna_gates $key]} {
+      return [dict get $::macro_antenna_gates $key]
+    }
     if {![dict exists $::tile_antenna_gates $key]} {
       error "eco: no gate area for the block pin $key"
     }
@@ -579,6 +586,14 @@ proc eco_repair_antennas {report target sizes} {
       if {![dict exists $pins $key] || [dict get $pins $key] < $ratio} {
         dict set pins $key $ratio
       }
+    }
+  }
+  # The SRAM inputs over the limit with the SRAM's own wiring; a buffer beside such a pin is sized by
+  # the ratio outside, which its input takes over
+  dict for {key figures} [macro_antenna_pins $::env(MACRO_ANTENNA_LIMIT) $::env(TILE_ANTENNA_LIMIT) \
+      [file rootname $report]_macro.txt] {
+    if {![dict exists $pins $key]} {
+      dict set pins $key [lindex $figures 0]
     }
   }
   set mended 0
@@ -784,9 +799,11 @@ proc eco_route_status {spef} {
   report_tns -min -digits 3
   read_constraints
   puts "eco: route status with the test controls freed: setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]"
+  set macro [dict size [macro_antenna_pins $::env(MACRO_ANTENNA_LIMIT) $::env(TILE_ANTENNA_LIMIT) \
+    $::env(REPORT_DIR)/[file rootname [file tail $spef]]_macro_antennas.txt]]
   set status [dict create setup $setup hold $hold \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count] antenna [check_antennas]]
+    fanout [sta::max_fanout_violation_count] antenna [expr {[check_antennas] + $macro}]]
   puts "eco: route status [dict map {key value} $status {format %s $value}]"
   return $status
 }
@@ -866,6 +883,7 @@ if {$rounds > 0} {
   }
   puts "eco: the final route, after $routed rounds, is [expr {[eco_route_clean $status] ? "clean" : "not clean"}]"
   check_antennas -report_file $reports/${stage}_antennas.txt
+  macro_antenna_pins $::env(MACRO_ANTENNA_LIMIT) $::env(TILE_ANTENNA_LIMIT) $reports/${stage}_macro_antennas.txt
   # The output is the last route as the router wrote it. The extraction orders every wire again and
   # drops the router's patches: run U's output, written after its last extraction, read 28,984 Metal2,
   # 5,599 Metal3 and 2,288 Metal4 minimum-area violations at sign-off, and its last route before that
