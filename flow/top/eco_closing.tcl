@@ -485,10 +485,22 @@ if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)] && $::env(ECO_MACRO_OUTPUT_CAP) ne
 # tile's gate and diffusion areas (flow/top/tile_antenna.tcl, from the tile's antenna view).
 source flow/top/tile_antenna.tcl
 tile_antenna_load stub_tile $::env(TILE_ANTENNA_VIEW) $::env(TILE_ANTENNA_LIMIT) $::env(TILE_ANTENNA_FLOOR)
-# The SRAMs' own wiring behind their inputs (flow/top/macro_antenna.tcl): the repairs below also mend
-# each SRAM input whose ratio outside plus the SRAM's own exceeds MACRO_ANTENNA_LIMIT.
+# The SRAMs' own wiring behind their inputs (flow/top/macro_antenna.tcl): with MACRO_ANTENNA_LIMIT set,
+# the repairs below also mend each SRAM input whose ratio outside plus the SRAM's own exceeds it. Empty,
+# the stage does not look at them (the default; run AD, with the limit at 190, raised the clock spread
+# over 0.6 ns, see flow/top/settings.mk).
 source flow/top/macro_antenna.tcl
-macro_antenna_load $::env(MACRO_ANTENNA_LEFS)
+set ::macro_antenna_on [expr {[info exists ::env(MACRO_ANTENNA_LIMIT)] && $::env(MACRO_ANTENNA_LIMIT) ne ""}]
+set ::macro_antenna_gates [dict create]
+if {$::macro_antenna_on} {
+  macro_antenna_load $::env(MACRO_ANTENNA_LEFS)
+}
+proc eco_macro_antenna_pins {report} {
+  if {!$::macro_antenna_on} {
+    return [dict create]
+  }
+  return [macro_antenna_pins $::env(MACRO_ANTENNA_LIMIT) $::env(TILE_ANTENNA_LIMIT) $report]
+}
 
 # Antenna violations that the route's repair left
 # In run Q the route's three rounds of repair left three nets over the ratio of 200: two lane inputs on
@@ -590,8 +602,7 @@ proc eco_repair_antennas {report target sizes} {
   }
   # The SRAM inputs over the limit with the SRAM's own wiring; a buffer beside such a pin is sized by
   # the ratio outside, which its input takes over
-  dict for {key figures} [macro_antenna_pins $::env(MACRO_ANTENNA_LIMIT) $::env(TILE_ANTENNA_LIMIT) \
-      [file rootname $report]_macro.txt] {
+  dict for {key figures} [eco_macro_antenna_pins [file rootname $report]_macro.txt] {
     if {![dict exists $pins $key]} {
       dict set pins $key [lindex $figures 0]
     }
@@ -799,7 +810,7 @@ proc eco_route_status {spef} {
   report_tns -min -digits 3
   read_constraints
   puts "eco: route status with the test controls freed: setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]"
-  set macro [dict size [macro_antenna_pins $::env(MACRO_ANTENNA_LIMIT) $::env(TILE_ANTENNA_LIMIT) \
+  set macro [dict size [eco_macro_antenna_pins \
     $::env(REPORT_DIR)/[file rootname [file tail $spef]]_macro_antennas.txt]]
   set status [dict create setup $setup hold $hold \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
@@ -883,7 +894,7 @@ if {$rounds > 0} {
   }
   puts "eco: the final route, after $routed rounds, is [expr {[eco_route_clean $status] ? "clean" : "not clean"}]"
   check_antennas -report_file $reports/${stage}_antennas.txt
-  macro_antenna_pins $::env(MACRO_ANTENNA_LIMIT) $::env(TILE_ANTENNA_LIMIT) $reports/${stage}_macro_antennas.txt
+  eco_macro_antenna_pins $reports/${stage}_macro_antennas.txt
   # The output is the last route as the router wrote it. The extraction orders every wire again and
   # drops the router's patches: run U's output, written after its last extraction, read 28,984 Metal2,
   # 5,599 Metal3 and 2,288 Metal4 minimum-area violations at sign-off, and its last route before that

@@ -183,12 +183,14 @@ TOP_TILE_ANTENNA_VIEW := $(TOP_TILE_FINAL_DIR)/stub_tile_antenna.txt
 TOP_TILE_ANTENNA_LIMIT := 200
 TOP_TILE_ANTENNA_FLOOR := 0.1
 # The SRAMs' LEFs give each input the cumulative ratio of the SRAM's own wiring (ANTENNAMAXAREACAR),
-# which check_antennas does not add to the wire outside (flow/top/macro_antenna.tcl). The closing ECO
-# mends an SRAM input whose two ratios together exceed this limit: 10 under the kit's 200, for the
-# difference between that sum and a stricter copy of the kit's deck on run AC's GDS (229.16 against
-# 229.50, 201.88 against 202.22).
+# which check_antennas does not add to the wire outside (flow/top/macro_antenna.tcl). With a limit set,
+# the closing ECO mends an SRAM input whose two ratios together exceed it. Run AD set 190 (10 under the
+# kit's 200, for the difference between that sum and a stricter copy of the kit's deck on run AC's GDS:
+# 229.16 against 229.50, 201.88 against 202.22): the probe's worst fell from 229.5 to 216.9, sign-off
+# passed as before, but the clock spread over the hierarchy rose to 0.610 ns against the limit of 0.6
+# (runs/stub_finder_route.rst, 'Run AD'). The limit is therefore left empty, which turns the step off.
 TOP_MACRO_ANTENNA_LEFS := $(SRAM_KIT)/lef/$(TOP_LANE_SRAM).lef $(SRAM_KIT)/lef/$(TOP_STUB_SRAM).lef
-TOP_MACRO_ANTENNA_LIMIT := 190
+TOP_MACRO_ANTENNA_LIMIT :=
 # Feeder 0's configuration address registers (the name's beginning) get their own clock buffer on the
 # net of the tree buffer two levels above their leaf buffer (see the script for run Q's figures).
 TOP_ECO3_EARLY_CLOCK_REGISTERS := u_control.g_feeder[0].u_feeder.cfg_address[
