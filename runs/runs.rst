@@ -431,6 +431,20 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (router and sign-off DRC)
      - 710,352 (sign-off)
      - ``stub_finder_route.rst``
+   * - run AD: run AC's ``12_4_route`` with a closing ECO that buffers SRAM
+       inputs over 190 with the SRAM's own antenna ratio added
+     - ``stub_finder``
+     - cd0c73f (flow files in a clone of 219a6d5)
+     - GDS and full sign-off (``SIGNOFF OPEN``: goals only); stricter antenna
+       probe at most 216.9; own clock skew fails (spread 0.610 ns); not
+       adopted, the step is off by default
+     - +0.078 (sign-off)
+     - 0 (sign-off)
+     - +0.040 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off DRC)
+     - 710,588 (sign-off)
+     - ``stub_finder_route.rst``
    * - run AC's first attempt, flow of ``c99971b``
      - ``stub_finder``
      - c99971b

@@ -46,6 +46,15 @@ randomized addresses, wrote the same databases for every stage that both
 ran, from the placement to the second timing ECO
 (`runs/stub_finder_route.rst`, 'Mirroring in name order (run AC)').
 
+Run AD tried a closing ECO that also buffers SRAM inputs whose antenna
+ratio, with the SRAM's own wiring from its LEF added, exceeds 190
+(`flow/top/macro_antenna.tcl`, commit `cd0c73f`). It passed sign-off as
+run AC does and brought the stricter antenna probe under the 220 that may
+stand, but its new route raised the clock spread over the hierarchy to
+0.610 ns against 0.6, so run AC stays on record and the step is off by
+default (commit `8dcb0a0`); with it off, the closing ECO wrote run AC's
+databases again (`runs/stub_finder_route.rst`, 'Run AD').
+
 RTL freeze was declared at commit `f490308`. One change came after it, with
 the reason that the freeze asks for: commit `29c21c6` reads a candidate
 crossing through a whole element in `rtl/top/crossing_writer.sv`, because
@@ -105,7 +114,7 @@ sign-off result as run AA.
 | static IR drop | 1% tile, 2% top | tile 0.10%, top 0.072%, with each supply held ideal over its pin shapes | tile run R, top run AC, sign-off | 1c39790 |
 | power | | tile 19.8 mW, top 148.6 mW (activity from a bench run without cell delays, glitches left out) | tile run R, top run AC, sign-off | 1c39790 |
 | DRC and LVS | clean | tile clean in both; top DRC clean, LVS clean with the tiles as black boxes linked to the tile's own sign-off | tile run R, top run AC, sign-off | 1c39790 |
-| antennas | ratio <= 200 | tile and top clean in sign-off; a stricter copy of the kit's deck (a probe, outside sign-off) reads at most 229.5 at an SRAM input (`u_inner_ram3`) in the top's GDS (run AB: 216.9) | tile run R, top run AC, sign-off and probe | 1c39790 |
+| antennas | ratio <= 200 | tile and top clean in sign-off; a stricter copy of the kit's deck (a probe, outside sign-off) reads at most 229.5 at an SRAM input (`u_inner_ram3`'s `B_ADDR[4]`) in the top's GDS (run AB: 216.9; run AD, not on record: 216.9) | tile run R, top run AC, sign-off and probe | 1c39790 |
 
 The peak throughput target is 4 x 137 MHz, but at the specified period of
 7.30 ns one hit per tile per cycle is 547.95 Mhits/s, which the design
@@ -188,9 +197,11 @@ Open:
   (the other form from a fresh clone, probes re1, re2, fixA and fixB) is
   kept in runs/stub_finder_route.rst;
 - the stricter antenna probe (outside sign-off, listed below) reads 229.5
-  beside `u_inner_ram3`'s `B_ADDR[5]` in run AC's GDS, over the 220 that
-  the sign-off command's help on closing lets stand under such a deck (run
-  AB: 216.9 at most); no ECO was run for it.
+  in run AC's GDS on the gate behind `u_inner_ram3`'s `B_ADDR[4]`, over the
+  220 that the sign-off command's help on closing lets stand under such a
+  deck (run AB: 216.9 at most). Run AD (below) mended it, but its clock
+  spread failed the specification, so run AC stays on record and the step
+  that did it is in the flow, turned off.
 
 Known weaknesses that no check has failed yet:
 
@@ -222,8 +233,17 @@ Known weaknesses that no check has failed yet:
   `ANTENNAPARTIALMETALAREA`, so the flow's repair does not see the SRAMs'
   own wiring (`runs/stub_finder_route.rst`); on run AC's GDS the probe
   reads 216.9 at `u_inner_ram0` again, 202.2 and 229.5 at `u_inner_ram3`,
-  the last over the 220 that may stand (nearest pin `B_ADDR[5]`); sign-off's
-  antenna check passes on it;
+  the last over the 220 that may stand; sign-off's antenna check passes on
+  it. Read pin by pin, the checker's per-layer ratios match the probe's on
+  `B_ADDR[4]` (229.5: 154.90 outside plus the LEF's 74.26 inside) and
+  `A_DIN[29]` (202.2); the 216.9 gate matches no SRAM input's sum and was
+  not traced. Run AD, whose closing ECO buffers an SRAM input where the two
+  ratios together exceed 190 (`flow/top/macro_antenna.tcl`), read at most
+  216.9 under the probe and passed sign-off (`SIGNOFF OPEN`, goals only;
+  setup +0.078 ns, hold +0.040 ns, clock-pin slew 148.5 ps), but its clock
+  spread over the hierarchy was 0.610 ns against 0.6, so the step is off
+  (`TOP_MACRO_ANTENNA_LIMIT` empty) and run AC stays on record
+  (`runs/stub_finder_route.rst`, 'Run AD');
 - the checker sees the tile's antenna values only in the closing ECO: the
   routes before it protect the tile's inputs by a diode beside each pin,
   which the router may join through a higher metal. The values reduce the
@@ -239,7 +259,8 @@ Known weaknesses that no check has failed yet:
 - clock skew passes in run AC with 0.048 ns to spare on the spread
   (0.552 ns; 0.589 ns in runs AA and AB), and the shift-mode reset paths
   into tile 3 with 0.013 ns (-0.587 ns); in run AB's layout one more clock
-  buffer with a new route took probe fixA to 0.602 ns; no step of the
+  buffer with a new route took probe fixA to 0.602 ns, and run AD's two
+  SRAM antenna buffers with a new route took it to 0.610 ns; no step of the
   closing ECO aims at the spread, and its step that delays early clock pins
   measures their arrival on the route before its own, which moves them;
 - the clock-pin slew at the typical corner reads 145.88 ps in run AC
@@ -283,13 +304,13 @@ table of runs and links to their records.
 
 You need the installed sign-off command `signoff`, which is the project's
 sign-off, and OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog,
-KLayout, SymbiYosys with z3 (for `make proof`), Python 3 with pytest, `setarch` (util-linux; the flow runs
+KLayout, SymbiYosys with z3 (for `make proof`), Python 3 with pytest, tclsh (Tcl 8.6), `setarch` (util-linux; the flow runs
 OpenROAD under `setarch -R` so that its runs repeat in one environment), and the IHP SG13G2 kit
 in `$PDK_ROOT`. The Murphi models need `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: the unit tests of the model and of the tile's antenna view, both benches with mutants, the tile flow through placement with its setup gate, early sign-off of both levels, and the floorplan check |
+| `make test` | the test command of CI: the unit tests of the model, of the tile's antenna view and of the SRAM antenna procs, both benches with mutants, the tile flow through placement with its setup gate, early sign-off of both levels, and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
 | `make -j2 proof` | the proof of the registered lane start decision against the RTL before it, and its mutant (outside CI, about 40 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
