@@ -158,6 +158,13 @@ Closed:
   project's own checks passing (runs/stub_finder_route.rst, '`make signoff`
   in one piece'); before it, run AB (`499e8be`) had run every step in one
   make run on the stages of an earlier empty-folder run;
+- `make signoff` from an empty folder in one piece at commit `219a6d5`
+  (the flow of run AC), in a fresh clone, from 05:21 UTC on 2026-12-28:
+  the tile's `SIGNOFF PASS` on run R's final DEF, the top's every stage
+  with run AC's checksum (`final.odb`, `final.def`), its `SIGNOFF OPEN`
+  (goals only) with every figure of run AC's, and the project's own checks
+  passing; `make signoff` ended with rc 0 at 10:46 UTC (runs/stub_finder_route.rst, '`make signoff` in one
+  piece with name-order mirroring');
 - the top's placement in name order (`flow/top/mirroring.tcl`, commit
   `c99971b`): the placement stage wrote one database in three runs, two of
   them with randomized addresses, and in run AC two clones at different
@@ -187,15 +194,11 @@ Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
   measured, 547.95 possible at the specified period, 548.0 locked);
-- `make signoff` in one piece from an empty folder with the current flow
-  (commit `c99971b` and later) was not run: run AC rebuilt the top from its
-  placement stage on, in a clone whose build folder was a copy of run AB's,
-  whose stages before `8_place` the change leaves alone (their content
-  stamps matched, so make did not run them). Its stages after `12_3_eco`,
-  its sign-off and its own checks ran in one clone only, the other clone
-  having been stopped during `12_4_route`; the earlier placement's record
-  (the other form from a fresh clone, probes re1, re2, fixA and fixB) is
-  kept in runs/stub_finder_route.rst;
+- `make signoff` in one piece was run at `219a6d5` (see Closed), before
+  the SRAM antenna step was added; with that step off the flow differs from
+  `219a6d5` only in the closing ECO's script and settings, whose rerun from
+  run AC's `12_4_route` wrote run AC's databases, but the whole target was
+  not run again at `8dcb0a0` or later;
 - the stricter antenna probe (outside sign-off, listed below) reads 229.5
   in run AC's GDS on the gate behind `u_inner_ram3`'s `B_ADDR[4]`, over the
   220 that the sign-off command's help on closing lets stand under such a
