@@ -58,7 +58,8 @@
       "+case=stall",
       "+case=review +ready_random=1",
       "+case=config +ready_random=1",
-      "+case=tiles"
+      "+case=tiles",
+      "+case=late_config,silent_lane"
     ]
   },
   "spec": "doc/specification.rst",

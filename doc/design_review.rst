@@ -37,8 +37,11 @@ Findings of the first review
        crossings. A crossing is released once every lane has closed it or a
        later one, or once any lane is more than half the ring ahead. A lane
        with no slot takes part with no hits and is flagged in the header.
+       A lane more than 64 crossings behind R is carried along at R-64, so
+       that its 8-bit lead never wraps and a silent lane never resyncs.
      - top bench ``+case=reset``, ``+case=review`` (silent lane, wrong
-       number), ``+case=stall``
+       number), ``+case=stall``, ``+case=silent_lane`` (300 crossings
+       without inner lane 0)
    * - Fixed 32-word slice regions lost stubs of busy crossings (34 stubs in
        one slice, 222 words free).
      - serious
@@ -119,10 +122,12 @@ Findings of the second review
    * - An in-band configuration packet changed crossings that were still
        buffered or being matched.
      - serious
-     - A packet received during crossing c applies from crossing c+1. Each
-       feeder loads the image into its tile while the tile is idle, before
-       the first crossing numbered c+1 or later.
-     - top bench ``+case=config``
+     - A packet received during crossing c applies from crossing c+1, or
+       from the first crossing released after its marker where c+1 was
+       released before it. Each feeder loads the image into its tile while
+       the tile is idle, before the first crossing at or after that one.
+     - top bench ``+case=config``, ``+case=late_config`` (packet on a lane
+       0 behind by more than the half ring)
    * - Which two matches became stubs depended on the neighbor's progress,
        because entry indices followed the replay order.
      - serious

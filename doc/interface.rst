@@ -262,9 +262,13 @@ The header of each released crossing:
    * - 23:16
      - stubs dropped past 256, saturating at 255
    * - 15:8
-     - overflowed lanes, in the bit order of the missing lanes
+     - overflowed lanes, in the bit order of the missing lanes, 0 for a lane
+       marked missing
    * - 7:4
-     - inner lanes r with more than eight boundary hits on a side
+     - boundary, bit r for inner lane r, set by a boundary hit that arrived
+       when eight hits of its side were already stored at the bottom of the
+       slot, whether or not the slot had room for it, 0 for a lane marked
+       missing
    * - 3:0
      - tiles taking part, bit r for region r
 
@@ -295,8 +299,9 @@ Crossings leave in release order. Each starts with its header, then its
 stubs, slice 0 first, with the slice never decreasing within a crossing.
 Within a slice the order is free, and a bench compares the set of stubs of
 each slice. A crossing whose header has no tile bit set has no stub. The
-stream can carry one word per cycle within a crossing. Back-to-back empty
-crossings leave at most one header every three cycles.
+stream can carry one word per cycle within a crossing. While ``stub_ready``
+stays high, back-to-back empty crossings leave one header every three cycles.
+Words held in the output stage during a stall leave one per cycle.
 
 Readout bus
 ~~~~~~~~~~~
@@ -325,6 +330,9 @@ cycle in which it rises.
      - low in cycles c to c+2 and until the first crossing is complete
    * - ``readout_out``
      - 0 until ``readout_in`` of cycle c+2 arrives in cycle c+6
+
+In the shift mode, where ``rst_n`` bypasses the synchronizer, every cycle
+count after reset is two cycles shorter.
 
 Tile ports
 ----------
@@ -616,11 +624,11 @@ Links
 An inner hit at the feed ports in cycle k with a forward flag leaves on that
 edge's ``*_out_*`` ports in cycle k+2, with its corrected time. Link outputs
 come from flops, are loaded every cycle, and are undefined while their valid
-bit is low. The exception is the time after a reset: when
-the feed inputs are idle for the last three cycles of the reset, as they are
-at the top, where the feeders are reset too, link data is 0 until the first
-hit after the reset. A link word at a tile's ``*_in_*`` ports in cycle j is registered
-at the end of j and written into the boundary list at the end of j+1. An
+bit is low. The exception is the time after a reset. When every feed input is
+0 from the last three cycles of the reset until the first hit, as the top's
+feeders drive them, link data is 0 until that hit. A link word at a tile's
+``*_in_*`` ports in cycle j is registered at the end of j and written into the
+boundary list at the end of j+1. An
 outer hit at the feed ports in cycle k sees it if j <= k+1. The link inputs
 go straight to flops, and their hold budget is given in the specification's
 section *Timing budgets*.
@@ -651,11 +659,14 @@ requests can meet on one address or resource.
    * - Case
      - Outcome
    * - a configuration packet during traffic
-     - The image in the top is written at once. The packet applies from the
-       crossing after the one in which it arrived, in every tile. That
-       crossing and the earlier ones keep the old values.
+     - The image in the top is written at once. A packet that arrives during
+       crossing c applies from c+1, or, where c+1 has already been released
+       when the marker of c arrives (inner lane 0 behind the leading lane by
+       the half ring or more), from the first crossing released after that
+       marker, in every tile. Every crossing before that one keeps the old
+       values.
    * - a packet that starts while an earlier one is pending, or in the cycle
-       right after a packet's closing marker
+       right after the closing marker of a packet that became pending
      - The new packet is dropped whole, and the next released header has the
        config-dropped flag.
    * - a crossing released by the half-ring rule while a lane is still

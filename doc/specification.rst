@@ -116,7 +116,9 @@ lane's SRAM through port A.
   edge (column bits 7:0 below 8) or east edge (bits 7:0 at 248 or above).
   Region 0 has no west boundary and region 3 no east boundary. Only the first
   eight boundary hits of each side are stored at the bottom. Further boundary
-  hits are stored at the top as own hits and set the lane's boundary flag.
+  hits are stored at the top as own hits. The lane's boundary flag is set by
+  a boundary hit that arrives when eight hits of its side are already stored
+  at the bottom, whether or not the slot has room for it.
 * Once the bottom and top meet, the slot is full. Further hits of the
   crossing are dropped and the slot is flagged as overflowed.
 * The marker closes the crossing. The writer records the extended number as
@@ -240,15 +242,18 @@ Configuration
 Configuration writes are in-band control words on inner lane 0. The words
 that arrive between two markers form one packet. The decoder writes an image
 of the registers in the top as the words arrive. When the marker of crossing
-c arrives, the packet becomes pending with effective crossing c+1, so a
-packet that arrives during crossing c applies from crossing c+1.
+c arrives, the packet becomes pending. A packet that arrives during crossing
+c applies from c+1, or, where c+1 has already been released when the marker
+of c arrives (inner lane 0 behind the leading lane by the half ring or more),
+from the first crossing released after that marker, in every tile. That
+crossing is the packet's effective crossing e.
 
 A feeder copies the image into its tile over the tile's configuration port,
 as 44 writes in consecutive cycles (addresses 0x00 to 0x22, 0x24 to 0x2B and
 0x30, with the tile's own region offset at 0x30). Narrow registers are sent
 zero-extended. A feeder copies in two cases:
 
-* before it starts the first crossing numbered c+1 or later,
+* before it starts the first crossing numbered e or later,
 * while its queue is empty, once the effective crossing has been released
   (this flag is kept once set, and it is also set by a resync).
 
@@ -263,9 +268,9 @@ is no longer pending.
 
 A packet that starts while an earlier one is pending is dropped whole, and
 the next released header sets the config-dropped flag. A packet that starts
-in the cycle right after the closing marker of a packet is dropped in the
-same way. The time that a packet stays pending grows with the backlog of
-closed crossings in the rings, up to the ring depth. Leave more crossings
+in the cycle right after the closing marker of a packet that became pending
+is dropped in the same way. The time that a packet stays pending grows with
+the backlog of closed crossings in the rings, up to the ring depth. Leave more crossings
 between packets than the backlog that your traffic can build, to avoid a
 drop. Words before the first marker after reset are ignored. Configuration
 words on other lanes and reserved control words are ignored on every lane.
@@ -392,10 +397,10 @@ Links and readout
 
 The sender drives each link from its link register and the receiver
 registers it, so a link takes one cycle. Link data is loaded every cycle and
-is undefined while its valid bit is low. The exception is the time after a reset: when
-the feed inputs are idle for the last three cycles of the reset, as they are
-at the top, where the feeders are reset too, link data is 0 until the first
-hit after the reset. The readout stage registers
+is undefined while its valid bit is low. The exception is the time after a
+reset. When every feed input is 0 from the last three cycles of the reset
+until the first hit, as the top's feeders drive them, link data is 0 until
+that hit. The readout stage registers
 ``readout_in`` once, so the bus takes exactly four cycles from the top's
 ``readout_in`` to its ``readout_out``.
 
@@ -469,8 +474,11 @@ Dropped hits set flags only. The header has no count of them.
    * - more than ``WINDOW_DEPTH`` hits on a lane in one crossing
      - the hits past the slot's end
      - lane's overflow bit
-   * - more than eight boundary hits on one side of an inner lane
-     - nothing, the further hits are own hits and are not forwarded
+   * - a boundary hit of an inner lane that arrives when eight hits of its
+       side are already stored at the bottom, whether or not the slot has
+       room for it
+     - nothing while the slot has room, the hit is stored as an own hit and
+       is not forwarded
      - lane's boundary bit
    * - a lane 32 or more crossings ahead of R
      - every closed crossing not yet released
@@ -499,8 +507,10 @@ c and c+1 and are taken from cycle c+2. ``stub_valid`` is low during reset
 and in cycles c to c+2, and ``stub_ready`` is not read while it is low. Every
 functional output of the top and of the tiles is 0 during reset, and
 ``stub_data`` stays 0 until the first word leaves after reset. The readout
-stages take ``readout_in`` from cycle c+2. The SRAM contents are not reset.
-Every slot and stub list is empty after reset.
+stages take ``readout_in`` from cycle c+2. In the shift mode, where ``rst_n``
+bypasses the synchronizer, every cycle count after reset is two cycles
+shorter. The SRAM contents are not reset. Every slot and stub list is empty
+after reset.
 
 A reset during traffic can lose every crossing that has not yet left. No word
 of a crossing from before the reset leaves after it.
@@ -548,8 +558,6 @@ Lane occupancy is the fraction of cycles in which a lane carries a word
 (hits and marker). Under random region loads of 3 to 21 hits per lane and
 crossing, the block sustains a lane occupancy of 45% without loss. This is the
 load of the top bench's occupancy run, in which no crossing may lose a lane.
-The same loads passed at 48% (27 cycles per crossing) and lost crossings at
-50%.
 
 Floorplan
 ---------
@@ -872,10 +880,3 @@ the middle of the flops' x order.
 In tile run R each of the tile's two chains holds 1,930 flops, and in top run
 AA each of the top's chains 8 to 11 holds 1,384. Chains 0 to 7 are therefore
 the longest and shift in 77.2 us at 25 MHz.
-
-Known limitations
------------------
-
-A lane that starts and then goes silent for about 129 crossings makes its
-8-bit lead over R wrap to a positive value. It then looks far ahead, and a
-false resync can move R back. No bench exercises this case.

@@ -2487,10 +2487,170 @@ def top_tiles():
     write_top_case("tiles", stimulus, flat, segments, comments)
 
 
+LATE_FIRST = 3
+LATE_COUNT = 11
+LATE_PERIOD = 30
+LATE_LAG = 7 * LATE_PERIOD + 10
+LATE_NOISE = {1: 23, 2: 2, 3: 10}
+LATE_HALF_WIDTH = 20
+LATE_SPREAD = ((0, 8), (4, 40))
+
+
+def late_lane_words(number):
+    """Words of one crossing on every lane, a test pair and unmatched hits in regions 1 to 3."""
+    words = {lane: [] for lane in range(model.LANES)}
+    for region, noise in LATE_NOISE.items():
+        base = 256 * region
+        words[region] = [model.hit_word(base + 100, 1000, 0, number)]
+        words[region] += [model.hit_word(base + 20 + index, 100, 0, number) for index in range(noise)]
+        words[model.REGIONS + region] = [model.hit_word(base + 110, 1000, 0, number)]
+        words[model.REGIONS + region] += [model.hit_word(base + 200 + index, 1900, 0, number)
+                                          for index in range(noise)]
+    return words
+
+
+def put_words(stimulus, cycle, lane, words):
+    for offset, word in enumerate(words):
+        stimulus.put(cycle + offset, lane, word)
+
+
+def stub_regions(crossing):
+    return sorted({(word >> 38) & 3 for word in crossing.stubs})
+
+
+def top_late_config():
+    rng = random.Random(1111)
+    config = model.Config()
+    stimulus = start_stimulus()
+    first_crossing(stimulus, rng)
+
+    # Run ordinary crossings on reset values
+    for number in range(LATE_FIRST):
+        send(stimulus, light_crossing(rng, config, number), rng, gap=40)
+    stimulus.idle(100)
+
+    # Send the crossings, inner lane 0 seven crossings late with the packet in the first
+    start = stimulus.end
+    for index in range(LATE_COUNT):
+        number = (LATE_FIRST + index) % 16
+        marker = model.marker_word(number)
+        words = late_lane_words(number)
+        for lane in range(1, model.LANES):
+            put_words(stimulus, start + LATE_PERIOD * index, lane, words[lane] + [marker])
+        lane_zero = [marker]
+        if index == 0:
+            lane_zero = [model.config_word(0x20, LATE_HALF_WIDTH), marker]
+        put_words(stimulus, start + LATE_PERIOD * index + LATE_LAG, 0, lane_zero)
+    stimulus.idle(400)
+
+    # Predict with short release delays only
+    # A release 16 or more cycles after its rule is met would leave crossing x0+2 waiting when the
+    # packet's marker arrives, and the case would no longer have a packet that arrives late.
+    flat, segments = predict_case("late_config", stimulus, spread=LATE_SPREAD)
+    first = [crossing.number & 0xF for crossing in flat].index(LATE_FIRST)
+    regions = [stub_regions(crossing) for crossing in flat[first:]]
+    assert regions == [[]] * 3 + [[1, 2, 3]] * (LATE_COUNT - 3), regions
+    assert all(crossing.fields()["missing"] == 1 for crossing in flat[first:first + 3])
+
+    # Leave open the missing bit of inner lane 0 where tile 1's backlog decides it
+    for crossing in flat[first + 3:]:
+        if crossing.fields()["missing"] & 1:
+            crossing.mask &= ~(1 << 33)
+            crossing.notes.append("inner lane 0 has no hits, and whether it is missing depends on how long tile 1 "
+                                  "holds the releases")
+    comments = [
+        "top_late_config: after three crossings on reset values, lanes 1 to 7 send crossings %d to %d"
+        % (LATE_FIRST, LATE_FIRST + LATE_COUNT - 1),
+        "one every %d cycles. Regions 1, 2 and 3 each carry a test pair (inner column 256r+100, outer"
+        % LATE_PERIOD,
+        "column 256r+110, fine time 1000) that matches only at a half-width of 10 or more. Their lanes",
+        "add %d, %d and %d unmatched hits, so tile 1 falls behind. Inner lane 0 sends each crossing %d"
+        % (LATE_NOISE[1], LATE_NOISE[2], LATE_NOISE[3], LATE_LAG),
+        "cycles late, the first with a packet that sets the half-width to %d. Crossings %d and %d are"
+        % (LATE_HALF_WIDTH, LATE_FIRST + 1, LATE_FIRST + 2),
+        "released by the half-ring rule before that packet's marker, so they keep the old half-width in",
+        "every tile, and the test pairs give stubs in all three regions from crossing %d on."
+        % (LATE_FIRST + 3),
+    ]
+    print("top_late_config: stub regions from crossing %d: %s" % (LATE_FIRST, regions))
+    write_top_case("late_config", stimulus, flat, segments, comments, exact=False)
+
+
+SILENT_FIRST = 3
+SILENT_COUNT = 300
+SILENT_RETURN = 6
+SILENT_GAP = 4
+SILENT_PAUSE = 200
+
+
+def silent_lane_crossing(rng, config, number):
+    return light_crossing(rng, config, number, inner=(1, 5), outer=(1, 5), tracks=(1, 2), boundary=0)
+
+
+def send_paced(stimulus, plan, cycle, gap):
+    """Send each lane's words back to back from one cycle, and return the start of the next crossing."""
+    for lane in range(model.LANES):
+        if lane not in plan.silent:
+            put_words(stimulus, cycle, lane, plan.words[lane] + [model.marker_word(plan.number)])
+    work = max(len(plan.hits(region)) + len(plan.hits(model.REGIONS + region)) for region in range(model.REGIONS))
+    longest = max(len(words) for words in plan.words.values()) + 1
+    return cycle + max(longest, work + gap)
+
+
+def top_silent_lane():
+    rng = random.Random(1212)
+    config = model.Config()
+    stimulus = start_stimulus()
+    first_crossing(stimulus, rng)
+
+    # Run crossings on every lane
+    for number in range(SILENT_FIRST):
+        send(stimulus, silent_lane_crossing(rng, config, number), rng, gap=30)
+
+    # Silence inner lane 0
+    # Each crossing starts a few cycles after its busiest tile's work, so that the block keeps up and
+    # only the crossings that the half-ring rule holds wait in the rings.
+    cycle = stimulus.end + 1
+    for index in range(SILENT_COUNT):
+        plan = silent_lane_crossing(rng, config, (SILENT_FIRST + index) % 16)
+        plan.silent = {0}
+        cycle = send_paced(stimulus, plan, cycle, SILENT_GAP)
+
+    # Bring inner lane 0 back with one marker once the releases have stopped
+    last = SILENT_FIRST + SILENT_COUNT - 1
+    stimulus.put(cycle + SILENT_PAUSE, 0, model.marker_word(last % 16))
+    cycle += 2 * SILENT_PAUSE
+    for index in range(SILENT_RETURN):
+        plan = silent_lane_crossing(rng, config, (last + 1 + index) % 16)
+        cycle = send_paced(stimulus, plan, cycle, SILENT_GAP)
+    stimulus.idle(cycle + 300 - stimulus.end)
+
+    flat, segments = predict_case("silent_lane", stimulus)
+    missing = [crossing.fields()["missing"] for crossing in flat]
+    assert missing == [0] * SILENT_FIRST + [1] * (SILENT_COUNT - 1) + [0] * (SILENT_RETURN + 1), missing
+    assert not any(crossing.fields()["resync"] for crossing in flat)
+    comments = [
+        "top_silent_lane: after three crossings on every lane, inner lane 0 goes silent while the other",
+        "lanes send crossings %d to %d, each paced so that the block keeps up. Every crossing is released"
+        % (SILENT_FIRST, last),
+        "by the half-ring rule with inner lane 0 missing and no resync flag, also once R is more than 128",
+        "crossings past the lane's last crossing. Once the releases stop with crossings %d to %d waiting,"
+        % (last - model.half_ring_for(DEPTH) + 1, last),
+        "inner lane 0 returns with a marker numbered %d. It is read in the window R-8 to R+7 and closes"
+        % (last % 16),
+        "crossing %d as an empty crossing, which releases the waiting crossings. Crossings %d to %d"
+        % (last, last + 1, last + SILENT_RETURN),
+        "follow on every lane.",
+    ]
+    print("top_silent_lane: inner lane 0 missing in %d crossings, no resync" % sum(missing))
+    write_top_case("silent_lane", stimulus, flat, segments, comments)
+
+
 TILE_CASES = {"basic": tile_basic, "review": tile_review, "backpressure": tile_backpressure}
 TOP_CASES = {"workload": top_workload, "random": top_random, "alternating": top_alternating,
              "occupancy": top_occupancy, "config": top_config, "reset": top_reset,
-             "review": top_review, "stall": top_stall, "tiles": top_tiles}
+             "review": top_review, "stall": top_stall, "tiles": top_tiles,
+             "late_config": top_late_config, "silent_lane": top_silent_lane}
 
 
 def main():

@@ -25,6 +25,7 @@ LANES = 8
 STUB_LIMIT = 256
 STUB_FIFO_DEPTH = 32
 RESYNC_DISTANCE = 32
+BEHIND_LIMIT = 64
 END_OF_CROSSING = 0
 CONFIGURATION = 1
 WEST = 0
@@ -311,6 +312,9 @@ class Slot:
         if self.count >= self.depth:
             self.overflow = True
             self.dropped_hits += 1
+            side = boundary_side(hit.column, self.region) if self.inner else None
+            if side is not None and self.side_counts[side] >= BOUNDARY_ENTRIES:
+                self.boundary_overflow = True
             return
         if not self.inner:
             self.bottom.append((hit, None))
@@ -509,6 +513,14 @@ class TopModel:
         self.resync_flag = True
         self.rule_met = {}
         self.events.append((cycle, "resync", extended))
+        self.follow_silent_lanes()
+
+    def follow_silent_lanes(self):
+        # Move a lane more than 64 crossings behind R up to R-64, because its 8-bit lead would wrap
+        # after 128 crossings and read as far ahead. No rule tells apart lanes nine or more behind.
+        for lane in self.lanes:
+            if lane.last is not None and crossing_distance(self.next_crossing, lane.last) > BEHIND_LIMIT:
+                lane.last = (self.next_crossing - BEHIND_LIMIT) & 0xFF
 
     # Configuration packets
 
@@ -592,6 +604,7 @@ class TopModel:
                 taken[lane.lane] = lane.ring.popleft()
         self.build(crossing, taken)
         self.next_crossing = (number + 1) & 0xFF
+        self.follow_silent_lanes()
         self.released.append(crossing)
 
         # Mark tiles that have loaded the pending packet

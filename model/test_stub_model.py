@@ -191,6 +191,25 @@ def test_ten_boundary_hits_on_one_side():
     assert slot.boundary_overflow
 
 
+def test_boundary_hit_dropped_by_full_slot_sets_the_flag_past_eight():
+    slot = model.Slot(lane=1, depth=DEPTH, opened=0)
+    for offset in range(8):
+        slot.store(model.Hit(504 + offset, offset, 0, 0))
+    for offset in range(DEPTH - 8):
+        slot.store(model.Hit(256 + 100, offset, 0, 0))
+    assert slot.count == DEPTH and not slot.boundary_overflow
+    slot.store(model.Hit(504, 0, 0, 0))
+    assert slot.overflow and slot.boundary_overflow
+
+
+def test_boundary_hit_dropped_before_eight_sets_overflow_alone():
+    slot = model.Slot(lane=1, depth=DEPTH, opened=0)
+    for offset in range(DEPTH):
+        slot.store(model.Hit(256 + 100, offset, 0, 0))
+    slot.store(model.Hit(504, 0, 0, 0))
+    assert slot.overflow and not slot.boundary_overflow
+
+
 def test_slot_fills_at_depth_and_flags_overflow():
     slot = model.Slot(lane=5, depth=DEPTH, opened=0)
     for offset in range(DEPTH + 3):
@@ -290,6 +309,21 @@ def test_silent_lane_is_released_missing_by_the_half_ring_rule():
     numbers = [crossing.number & 0xF for crossing in segments[0]]
     assert numbers == [0, 1]
     assert all(crossing.fields()["missing"] == 0b100 for crossing in segments[0])
+
+
+def test_lane_silent_for_300_crossings_causes_no_resync():
+    words = {lane: crossing_words([], 15) for lane in range(8)}
+    for number in range(303):
+        for lane in range(8):
+            if lane == 0 and number >= 3:
+                continue
+            words[lane] += crossing_words([(256 * (lane % 4) + 30, 500, 0)], number % 16)
+    segments, top = run_top(words)
+    missing = [crossing.fields()["missing"] for crossing in segments[0]]
+    assert len(missing) == 303 - model.half_ring_for(DEPTH)
+    assert missing[:3] == [0, 0, 0] and set(missing[3:]) == {1}
+    assert not any(crossing.fields()["resync"] for crossing in segments[0])
+    assert model.crossing_distance(top.next_crossing, top.lanes[0].last) == model.BEHIND_LIMIT
 
 
 def test_numbering_starts_after_the_first_marker():

@@ -77,7 +77,7 @@ Survivors with no test
        bits), so they reach 0 at the first clock edge of a reset. Before that
        edge they drive only flops that are held in reset, and the minimum
        reset is four cycles. No output can differ.
-   * - ``crossing_writer.sv:233``, writer 3 ``is_hit`` stuck at 1 in
+   * - ``crossing_writer.sv:258``, writer 3 ``is_hit`` stuck at 1 in
        ``ram_write``
      - The extra writes need a slot and a slot that is not full, and they
        go to the word at the current bottom or top count of the open or free

@@ -91,6 +91,9 @@ module stub_finder_tb;
   int          crossing_start [0:MAX_CROSSINGS-1];
   int          window_crossings = 0;
   logic        failed = 1'b0;
+  string       case_list [$];
+  int          case_first_cycle [$];
+  int          case_index = 0;
 
   task automatic fail(input string message);
     if (!failed)
@@ -101,6 +104,17 @@ module stub_finder_tb;
 
   function automatic logic [47:0] control_of(input int crossing);
     return expected[crossing_start[crossing]];
+  endfunction
+
+  // Split a comma-separated case name into the cases run one after another
+  function automatic void split_cases(input string names);
+    int first;
+    first = 0;
+    for (int position = 0; position <= names.len(); position++)
+      if (position == names.len() || names[position] == ",") begin
+        case_list.push_back(names.substr(first, position - 1));
+        first = position + 1;
+      end
   endfunction
 
   // Find the first crossing of the next segment
@@ -116,11 +130,13 @@ module stub_finder_tb;
 
   initial begin
     int position;
+    int count;
     int segments;
     int resets;
     logic [47:0] word;
     logic in_reset;
     logic after_first_reset;
+    logic [271:0] line_kept;
 
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("case_dir=%s", case_dir));
@@ -129,30 +145,46 @@ module stub_finder_tb;
     if (ready_random != 0 && case_name == "workload")
       fail("ready_random must stay off in the workload case, since its figure needs stub_ready as the case gives it");
 
-    // Load stimulus
-    $readmemh({case_dir, "/top_", case_name, ".stim"}, stimulus);
-    if ($isunknown(stimulus[0]) || stimulus[0] == 0 || stimulus[0] >= STIM_DEPTH)
-      fail($sformatf("stimulus file of case %s is missing or has no valid cycle count", case_name));
-    else
-      stim_count = stimulus[0][31:0];
-
-    // Index expected crossings
-    if (!failed)
-      $readmemh({case_dir, "/top_", case_name, ".expect"}, expected);
+    split_cases(case_name);
     position = 0;
-    word = expected[0];
-    while (!failed && word != END_WORD) begin
-      if ($isunknown(word) || position + 3 + word[8:0] >= EXPECT_DEPTH || crossing_count >= MAX_CROSSINGS)
-        fail($sformatf("expectation file of case %s is missing or ends without its end word", case_name));
-      else begin
-        crossing_start[crossing_count] = position;
-        crossing_count = crossing_count + 1;
-        if (word[17])
-          window_crossings = window_crossings + 1;
-        if (word[21])
-          optional_crossings = optional_crossings + 1;
-        position = position + 3 + word[8:0];
+    foreach (case_list[part]) begin
+
+      // Load stimulus behind the previous case
+      // A case file starts with its cycle count, which lands on the previous case's last line, so
+      // that line is kept aside and put back.
+      line_kept = stimulus[stim_count];
+      stimulus[stim_count] = 'x;
+      if (!failed)
+        $readmemh({case_dir, "/top_", case_list[part], ".stim"}, stimulus, stim_count);
+      if (!failed && ($isunknown(stimulus[stim_count]) || stimulus[stim_count] == 0
+                      || stim_count + stimulus[stim_count] >= STIM_DEPTH))
+        fail($sformatf("stimulus file of case %s is missing or has no valid cycle count", case_list[part]));
+      else if (!failed) begin
+        count = stimulus[stim_count][31:0];
+        stimulus[stim_count] = line_kept;
+        case_first_cycle.push_back(stim_count);
+        stim_count = stim_count + count;
+      end
+
+      // Index expected crossings
+      if (!failed) begin
+        expected[position] = 'x;
+        $readmemh({case_dir, "/top_", case_list[part], ".expect"}, expected, position);
         word = expected[position];
+      end
+      while (!failed && word != END_WORD) begin
+        if ($isunknown(word) || position + 3 + word[8:0] >= EXPECT_DEPTH || crossing_count >= MAX_CROSSINGS)
+          fail($sformatf("expectation file of case %s is missing or ends without its end word", case_list[part]));
+        else begin
+          crossing_start[crossing_count] = position;
+          crossing_count = crossing_count + 1;
+          if (word[17])
+            window_crossings = window_crossings + 1;
+          if (word[21])
+            optional_crossings = optional_crossings + 1;
+          position = position + 3 + word[8:0];
+          word = expected[position];
+        end
       end
     end
 
@@ -517,8 +549,24 @@ module stub_finder_tb;
     logic all_received;
 
     if (reset_acted && !failed) begin
+      // Finish a case in full before the next one starts
+      if (!rst_n && rst_was_high && case_index + 1 < case_list.size()
+          && cycle >= case_first_cycle[case_index + 1]) begin
+        if (open_crossing >= 0) begin
+          control = control_of(open_crossing);
+          if (received_count >= control[8:0])
+            close_crossing(1'b1);
+        end
+        if (!failed && (open_crossing >= 0 || next_crossing < segment_limit))
+          fail($sformatf("case %s: %0d crossings not received in full before case %s starts", case_list[case_index],
+                         segment_limit - next_crossing + (open_crossing >= 0), case_list[case_index + 1]));
+        case_index = case_index + 1;
+        if (!failed)
+          $display("%0.1f ns: case %s starts in cycle %0d", $realtime, case_list[case_index], cycle);
+      end
+
       // Move to the next segment on reset
-      if (!rst_n && rst_was_high) begin
+      if (!failed && !rst_n && rst_was_high) begin
         $display("%0.1f ns: reset in cycle %0d, %0d crossings of segment %0d not received",
                  $realtime, cycle, segment_limit - next_crossing, segment);
         if (open_crossing >= 0)

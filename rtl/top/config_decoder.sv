@@ -91,10 +91,22 @@ module config_decoder
     end
   end
 
-  // Make packet pending from the next crossing
-  logic all_done;
+  // Make packet pending from the next crossing, or from the first crossing not yet released
+  // A packet applies from the crossing after the one that its closing marker closes. Where the
+  // half-ring rule has already released that crossing, it applies from the first crossing that
+  // is released after the marker, so that every tile takes it in the same crossing. A release
+  // in this cycle counts as done.
+  logic       all_done;
+  logic [7:0] following_crossing;
+  logic [7:0] unreleased_crossing;
+  logic [7:0] following_lead;
+  logic [7:0] effective_crossing;
 
   assign all_done = &config_done;
+  assign following_crossing = lane_last + 8'd1;
+  assign unreleased_crossing = release_crossing ? next_crossing + 8'd1 : next_crossing;
+  assign following_lead = following_crossing - unreleased_crossing;
+  assign effective_crossing = following_lead[7] ? unreleased_crossing : following_crossing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,7 +114,7 @@ module config_decoder
       config_effective <= '0;
     end else if (packet_closing) begin
       config_pending <= 1'b1;
-      config_effective <= lane_last + 8'd1;
+      config_effective <= effective_crossing;
     end else if (all_done) begin
       config_pending <= 1'b0;
     end
