@@ -12,8 +12,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Hold the test controls high, because the chains shift with the reset bypass on.
-set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode high, because the chains shift and capture with the reset bypass on.
 set_case_analysis 1 [get_ports test_mode]
 
 # Port drive and load
@@ -24,8 +23,11 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Time every port but the clock, rst_n included, because the tester drives the bypassed reset in step with the clock.
-set tester_inputs [get_ports -quiet {lane_* stub_ready readout_in* scan_in* rst_n}]
+# Time every port but the clock and test_mode. rst_n is timed because the tester drives the bypassed reset
+# in step with the clock, and scan_en so that the scan-enable pins and the clock gates' test enables meet
+# its change between the last shift and the capture. The functional paths are then timed at the shift
+# clock as well, as in a capture at the shift rate.
+set tester_inputs [get_ports -quiet {lane_* stub_ready readout_in* scan_in* rst_n scan_en}]
 set_input_delay {*}$outside -max 10.0 $tester_inputs
 set_input_delay {*}$outside -min 0.0 $tester_inputs
 set_output_delay {*}$outside -max 10.0 [all_outputs]

@@ -14,9 +14,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Hold the scan enable high, because the chains shift through the flops' scan inputs.
-set_case_analysis 1 [get_ports scan_en]
-
 # Hold test_mode high as the top does in this mode. The port only selects the top's reset bypass
 # and reaches no cell in the tile.
 set_case_analysis 1 [get_ports test_mode]
@@ -33,8 +30,11 @@ set outside [at_mean_arrival clk]
 # Tester and top ports
 # The other ports meet the tester's pins or top flops that shift at the same 40 ns, so the top's
 # 10 ns tester budgets serve here too.
+# scan_en is timed as a tester input, so that the scan-enable pins and the clock gates' test enables meet
+# its change between the last shift and the capture. The functional paths are then timed at the shift
+# clock as well, as in a capture at the shift rate.
 set tester_inputs [get_ports {hit_valid hit_outer hit_last hit_column* hit_time* hit_tot* hit_index* hit_forward_*
-  cfg_* stub_ready rst_n scan_in*}]
+  cfg_* stub_ready rst_n scan_in* scan_en}]
 set tester_outputs [get_ports {hit_ready stub_valid stub_end stub_data* scan_out*}]
 set_input_delay {*}$outside -max 10.0 $tester_inputs
 set_input_delay {*}$outside -min 0.0 $tester_inputs

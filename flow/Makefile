@@ -319,7 +319,7 @@ tile-views: $(TILE_VIEWS) $(TILE_BUILD)/$(TILE).v
 # Netlist, parasitics and constraints for hand-off
 $(TILE_BUILD)/$(TILE).v: $(TILE_BUILD)/10_final.odb $(ROOT)/flow/common/handoff.tcl $(ROOT)/$(TILE_FUNC_SDC)
 	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) CLOCK_TREE_BUILT=1 CORNERS=slow HANDOFF_NETLIST=$@ \
-	  HANDOFF_SPEF=$(TILE_BUILD)/$(TILE).spef HANDOFF_SDC=$(TILE_BUILD)/$(TILE).sdc \
+	  HANDOFF_SPEF_DIR=$(TILE_BUILD)/handoff HANDOFF_SDC=$(TILE_BUILD)/$(TILE).sdc \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/handoff.tcl 2>&1 | tee $(TILE_BUILD)/logs/handoff.log
 
 # The view constraints and the stamp of the view scripts keep their dates while their content stays, so

@@ -450,6 +450,66 @@ so the tile does not depend on the addresses in these stages, and run R's
 sign-off stands for the flow with fixed addresses too. The GDS, views and
 sign-off were not run again on run D.
 
+Run R again: a new machine, and ``scan_en`` timed in the shift mode
+------------------------------------------------------------------
+
+The shift mode held ``scan_en`` at 1 by case analysis, so no report bounded
+its delay to the scan-enable pins of the 3,860 scan flops and the clock
+gates' ``SCE`` pins. ``constraints/stub_tile_shift.sdc`` now times it as a
+tester input (10 ns after the clock edge at most, 0 ns at least, against the
+mean register clock arrival), so the shift mode times the functional paths
+at 40 ns as well, as a capture at the shift rate does. The flow reads only
+the functional constraints, so the layout is unchanged.
+
+The build folder was lost with the machine, and the tile was rebuilt from an
+empty folder on a new one (``make -f flow/Makefile tile-early-views
+tile-final tile-gds``, then ``tile-views``, 20:11 to 22:35 UTC on
+2026-12-28, beside the top's stages). ``6_place``, ``7_cts``,
+``10_final.odb`` and ``10_final.def`` have run R's checksums (``5891eafa``,
+``db5d8fe1``, ``d73bbea5``, ``56310125``). The top's make also started the
+tile's ``9_2_route`` while the tile's own make was still routing it, since
+both named the tile's final views; that second route was stopped before it
+wrote a database, but it overwrote ``logs/9_2_route.log``. The stages after
+it kept the checksums above.
+
+``signoff run signoff/stub_tile.toml --record``::
+
+   figures: ... setup_slack_ns=0.028578 hold_slack_ns=0.060624 timed_endpoints=21893 exceptions=3 excepted_endpoints=0
+   SIGNOFF PASS stub_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+The run before it, without ``--record``, failed only ``record``: one case
+analysis fewer (3 exceptions, 4 recorded) and 21,893 timed endpoints
+against 17,900. The shift mode's figures, and the ``scan_en`` paths read
+with the hand-off SPEF in a session of each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - shift setup (ns)
+     - shift hold (ns)
+     - ``scan_en`` to farthest pin (ns)
+     - ``scan_en`` worst setup / hold slack (ns)
+   * - slow
+     - +22.916
+     - +0.310
+     - 5.80 (to ``u_array.g_own[14].u_gate.u_cell/SCE``)
+     - +22.916 / +1.661
+   * - fast
+     - +27.345
+     - +0.061
+     - 2.03
+     - +27.345 / +0.529
+
+The worst shift-mode setup path is now the ``scan_en`` tree itself: 5.80 ns
+of buffers from the pin to a window-array clock gate at the slow corner.
+Before the change the shift mode read +25.964 ns setup. The shift-mode hold
+figure is the functional mode's, on the same neighbour input paths.
+
+The hand-off SPEF (``build/stub_tile/handoff/``, one file per corner) was
+read into OpenSTA with the functional constraints: setup +0.0286 ns at the
+slow corner and hold +0.0606 ns at the fast one, sign-off's figures.
+
 Not checked
 -----------
 

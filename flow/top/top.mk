@@ -378,7 +378,7 @@ top-views: $(TOP_BUILD)/$(TOP).gds $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/final.v 
 # Netlist, parasitics and constraints for hand-off
 $(TOP_BUILD)/$(TOP).v: $(TOP_BUILD)/final.odb $(ROOT)/flow/common/handoff.tcl $(ROOT)/$(TOP_FUNC_SDC)
 	cd $(ROOT) && STAGE_INPUT=$< $(LEVEL_ENV) CLOCK_TREE_BUILT=1 CORNERS=slow HANDOFF_NETLIST=$@ \
-	  HANDOFF_SPEF=$(TOP_BUILD)/$(TOP).spef HANDOFF_SDC=$(TOP_BUILD)/$(TOP).sdc \
+	  HANDOFF_SPEF_DIR=$(TOP_BUILD)/handoff HANDOFF_SDC=$(TOP_BUILD)/$(TOP).sdc \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/handoff.tcl 2>&1 | tee $(TOP_BUILD)/logs/handoff.log
 
 # Timing views of the functional mode, one session a corner
