@@ -64,10 +64,25 @@ in the repository.
      - ``build/stub_finder/stub_finder_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the final top database with extracted wires, one
        corner per file (``flow/top/timing_view.tcl``)
-   * - SPEF, SDC and routed netlists
+   * - SPEF
      - ``make views``
-     - ``build/LEVEL/LEVEL.spef``, ``LEVEL.sdc``, ``LEVEL.v``
+     - ``build/LEVEL/handoff/LEVEL_slow.spef``, ``LEVEL_typ.spef``,
+       ``LEVEL_fast.spef``
+     - one file per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+       and fast (1.32 V, -40 C), written by ``flow/common/handoff.tcl``
+       from each level's final database
+   * - SDC and routed netlists
+     - ``make views``
+     - ``build/LEVEL/LEVEL.sdc``, ``LEVEL.v``
      - written by ``flow/common/handoff.tcl`` from each level's final database
+
+The platform's extraction rules have one corner. Each level's SPEF for a
+corner is that extraction with every ground and coupling capacitance scaled
+by 1.12 for the slow corner, 1.00 for the typical and 0.88 for the fast one,
+as the flow scales it for its own timing (``RCX_CAP_SCALE`` in
+``flow/common/settings.mk``). Time setup with the slow file and hold with the
+fast file. The unscaled extraction is not handed over, because it times the
+tile's readout and clock-gate paths 0.2 to 0.3 ns better than sign-off.
 
 The views for the top must come from the tile after its clock tree, because a
 view of the placed tile carries an unbuffered clock net. By default
@@ -263,9 +278,21 @@ cycles after ``rst_n`` rises and then waits for each lane's first marker. Any
 crossing that had not left before the reset is lost.
 
 Tie ``test_mode`` and ``scan_en`` to 0 in the functional mode. In the shift
-mode set both to 1 and shift at 25 MHz. With ``test_mode`` high, ``rst_n``
+mode hold ``test_mode`` at 1, shift at 25 MHz with ``scan_en`` at 1, and
+take ``scan_en`` to 0 for each capture. With ``test_mode`` high, ``rst_n``
 bypasses the synchronizer, so the tester must drive it in step with
 ``clk``.
+
+``scan_en`` is timed in the shift mode as a tester input. Change it no
+earlier than a rising edge of ``clk`` and let it settle at the block's port
+within 10 ns after that edge (both measured against the mean clock arrival
+at the registers). Inside the tile it then reaches every scan-enable pin and
+every clock gate's test enable with 22.9 ns of setup slack before the next
+edge at 40 ns, and holds with 0.53 ns to spare (tile run R). The top's own
+``scan_en`` paths are timed by the top's sign-off. Inside the tile the slowest
+branch of the ``scan_en`` tree takes 5.80 ns at the slow corner (2.03 ns at
+the fast one). The capture is timed at the shift clock, as a stuck-at
+capture at 25 MHz. No at-speed capture is timed.
 
 Scan chains
 -----------

@@ -51,3 +51,24 @@ What the proof assumes, and leaves out:
 - Yosys ``equiv_induct`` treats the points that it compares as the whole
   state it relies on; the compared points are every register that both
   designs hold, matched by name, every port, and the start decision.
+
+After the silent-lane mend (commit ``0319fbd``)
+------------------------------------------------
+
+The mend carries a writer's last closed crossing along at R-64 once its lane
+falls more than 64 crossings behind R, which the earlier RTL in
+``tests/cases/start_decision_before`` does not do. ``make
+proof-equivalence`` at ``d5bf88a`` therefore fails::
+
+   start_decision: invariant proven on the before design
+   start_decision: invariant proven on the after design
+   start_decision: power-up: every port of 4105 points follows from the shared registers
+   start_decision: reset: 4105 points stay equal while the reset is held
+   start_decision: equivalence: 4105 points, 8 signals unproven
+   start_decision: FAIL: unproven: ['u_control.g_writer[0].u_writer.last_closed', ...]
+
+The eight unproven signals are the eight writers' ``last_closed``, the
+register that the mend changes on purpose. The proof therefore no longer
+shows the start decision equivalent, and it stays a failing check until the
+earlier RTL that it compares against carries the same mend. That was not
+done, and the mutant run (``make proof-mutant``) was not run again.
