@@ -57,8 +57,9 @@ in the repository.
    * - top GDS, LEF
      - ``make -f flow/Makefile top-views``
      - ``build/stub_finder/stub_finder.gds``, ``stub_finder.lef``
-     - routed top with the tiles' layout; top run AB, not signed off
-       (``SIGNOFF OPEN`` on the throughput goal alone, see the README)
+     - routed top with the tiles' layout; the last full sign-off is run
+       AC's, on the RTL before the two mends of the current RTL, whose top
+       has no final layout yet (see the README)
    * - top Liberty
      - ``make -f flow/Makefile top-views``
      - ``build/stub_finder/stub_finder_slow.lib``, ``_typ.lib``, ``_fast.lib``

@@ -457,3 +457,28 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - not reached
      - not reached
      - ``stub_finder_route.rst``
+   * - tile run R again: rebuilt from an empty folder on a new machine,
+       signed off with ``scan_en`` timed in the shift mode
+     - ``stub_tile``
+     - d5bf88a
+     - GDS and full sign-off (``SIGNOFF PASS``); run R's checksums
+     - +0.029 (sign-off)
+     - 0 (sign-off)
+     - +0.061 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off DRC)
+     - 476,580 (sign-off)
+     - ``stub_tile_route.rst``
+   * - run AE: the mended crossing writer and configuration decoder, from
+       synthesis
+     - ``stub_finder``
+     - 0319fbd
+     - stopped at the start of the closing ECO (``eco_closing.tcl`` error on
+       the early-clock register list); no final database
+     - -4.585 (``12_4_route``, extracted)
+     - not read
+     - -0.152 (``12_4_route``, extracted)
+     - not read
+     - not read
+     - not read
+     - ``stub_finder_route.rst``

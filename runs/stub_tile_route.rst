@@ -451,7 +451,7 @@ sign-off stands for the flow with fixed addresses too. The GDS, views and
 sign-off were not run again on run D.
 
 Run R again: a new machine, and ``scan_en`` timed in the shift mode
-------------------------------------------------------------------
+-------------------------------------------------------------------
 
 The shift mode held ``scan_en`` at 1 by case analysis, so no report bounded
 its delay to the scan-enable pins of the 3,860 scan flops and the clock

@@ -12,7 +12,8 @@ hardened tile (`stub_tile`) and ten SRAM macros.
 
 ![routed top](runs/stub_finder_routed.png)
 
-The picture shows the routed top of run AE: the ten SRAMs in two rows of five
+The picture shows the routed top of run AC, the last top with a final
+layout (on the RTL before commit `0319fbd`): the ten SRAMs in two rows of five
 columns, the top's logic in the bands between them and above the tiles, and
 the four tiles along the south edge with 20.16 um channels between them. It
 is drawn by `flow/common/image.py` from the final DEF.
@@ -25,10 +26,13 @@ shift mode. Tile run R was rebuilt from an empty folder in this pass and
 wrote its final DEF byte for byte again (`runs/stub_tile_route.rst`).
 
 The top is run AE, laid out from synthesis at commit `0319fbd` with the
-mended crossing writer and configuration decoder. Its layout had reached the route
-after its second timing ECO (`12_4_route`) when this was written, so the top
-of the current RTL has **no sign-off result yet**, and the top's figures in
-the table below that name run AC were measured on the RTL before commit
+mended crossing writer and configuration decoder. Run AE reached the route after its
+second timing ECO (`12_4_route`), which reads -4.585 ns of setup at the slow
+corner, and then stopped at the start of the closing ECO on an error of its
+early-clock step, whose register list was chosen on the earlier netlist
+(`runs/stub_finder_route.rst`, 'Run AE'). So the top of the current RTL has
+**no final layout and no sign-off result**, and the top's figures in the
+table below that name run AC were measured on the RTL before commit
 `0319fbd` and the shift mode before `d5bf88a`.
 
 The throughput goal's locked limit (548.0 Mhits/s) misstates the
@@ -92,9 +96,17 @@ Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
   measured, 547.95 possible at the specified period, 548.0 locked);
-- the top of the current RTL: run AE's layout, its sign-off and the
-  project's own checks on it had not finished; run AC (RTL before
-  `0319fbd`) stays in `runs/` as the last top with a full sign-off;
+- the top of the current RTL: run AE stopped at the start of the closing
+  ECO (`eco_closing.tcl` found an instance without a `CLK` pin among the
+  registers named by `TOP_ECO3_EARLY_CLOCK_REGISTERS`), with setup at
+  -4.585 ns on its route after the second ECO, where weak gates drive long
+  rerouted wires (an `sg13g2_o21ai_1` on 0.411 pF); the closing ECO was not
+  run again, so `make signoff` fails at this commit, and neither the top's
+  sign-off with `scan_en` timed nor the project's own checks have run on the
+  current RTL; run AC (RTL before `0319fbd`) stays in `runs/` as the last
+  top with a full sign-off;
+- the top's hand-off SPEF files were not written, since run AE has no final
+  database; only the tile's were read against sign-off;
 - `make proof-equivalence` fails at `d5bf88a`: the eight writers'
   `last_closed`, which the silent-lane mend changes on purpose, are
   unproven against the earlier RTL, which lacks the mend
