@@ -56,19 +56,33 @@ After the silent-lane mend (commit ``0319fbd``)
 ------------------------------------------------
 
 The mend carries a writer's last closed crossing along at R-64 once its lane
-falls more than 64 crossings behind R, which the earlier RTL in
-``tests/cases/start_decision_before`` does not do. ``make
-proof-equivalence`` at ``d5bf88a`` therefore fails::
+falls more than 64 crossings behind R. At ``d5bf88a`` the earlier RTL in
+``tests/cases/start_decision_before`` lacked that carry, and ``make
+proof-equivalence`` failed on the eight writers' ``last_closed``, the
+register that the mend changes on purpose::
+
+   start_decision: equivalence: 4105 points, 8 signals unproven
+   start_decision: FAIL: unproven: ['u_control.g_writer[0].u_writer.last_closed', ...]
+
+The compared RTL's writer now carries the lane in the same words as the
+current writer (``BEHIND_LIMIT``, ``far_behind_now``, ``behind_floor`` and
+``last_closed`` in a process of its own; the folder's ``README.rst`` says
+what was changed there). ``make proof-equivalence`` and ``make
+proof-mutant`` then ran side by side on the current RTL (commit ``0319fbd``'s
+``rtl/``; 2026-12-29, 02:47 to 03:13 and to 03:20 UTC)::
 
    start_decision: invariant proven on the before design
    start_decision: invariant proven on the after design
    start_decision: power-up: every port of 4105 points follows from the shared registers
    start_decision: reset: 4105 points stay equal while the reset is held
-   start_decision: equivalence: 4105 points, 8 signals unproven
-   start_decision: FAIL: unproven: ['u_control.g_writer[0].u_writer.last_closed', ...]
+   start_decision: equivalence: 4105 points, 0 signals unproven
+   start_decision: PASS
 
-The eight unproven signals are the eight writers' ``last_closed``, the
-register that the mend changes on purpose. The proof therefore no longer
-shows the start decision equivalent, and it stays a failing check until the
-earlier RTL that it compares against carries the same mend. That was not
-done, and the mutant run (``make proof-mutant``) was not run again.
+and the mutant with the lane priority reversed::
+
+   start_decision: equivalence: 4105 points, 1 signals unproven
+   start_decision: PASS (the mutant is not equivalent: ghost_number)
+
+So the proof covers the current RTL again, with the assumptions listed
+above; the configuration decoder, which the other mend changes, is cut out
+of it as before.

@@ -55,6 +55,7 @@ module crossing_writer
   localparam logic [7:0] DEPTH = 8'(WINDOW_DEPTH);
   localparam logic [7:0] HALF_RING = 8'(SLOTS / 2);
   localparam logic [7:0] RESYNC_LEAD = 8'd32;
+  localparam logic [7:0] BEHIND_LIMIT = 8'd64;
 
   logic                       started;
   logic [7:0]                 last_closed;
@@ -163,6 +164,27 @@ module crossing_writer
   assign far_ahead_now = far_ahead_option[released];
   assign resync_now = resync_option[released];
 
+  // Carry a silent lane's last crossing along behind R
+  // A lane that is more than 64 crossings behind R has its last closed crossing moved up to R-64,
+  // so that the 8-bit lead never wraps around and reads a lane far behind as far ahead. Every
+  // decision treats a lane nine or more crossings behind R alike, so the move changes none.
+  logic [1:0]      far_behind_option;
+  logic [1:0][7:0] behind_floor_option;
+  logic            far_behind_now;
+  logic [7:0]      behind_floor;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [7:0] lag;
+      lag = candidate[c] - last_closed;
+      far_behind_option[c] = started && !lag[7] && lag > BEHIND_LIMIT;
+      behind_floor_option[c] = candidate[c] - BEHIND_LIMIT;
+    end
+  end
+
+  assign far_behind_now = far_behind_option[released];
+  assign behind_floor = behind_floor_option[released];
+
   // Extend marker number for both candidates
   // A marker that steps on from L closes L+1 unless L+1 is more than eight
   // crossings behind R, so that lanes running ahead during an output stall keep
@@ -249,7 +271,6 @@ module crossing_writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
-      last_closed <= '0;
       crossing_open <= 1'b0;
       crossing_dropped <= 1'b0;
       west_count <= '0;
@@ -259,7 +280,6 @@ module crossing_writer
       boundary_overflow <= 1'b0;
     end else if (is_marker) begin
       started <= 1'b1;
-      last_closed <= closed_number;
       crossing_open <= 1'b0;
       crossing_dropped <= 1'b0;
       west_count <= '0;
@@ -282,6 +302,17 @@ module crossing_writer
       end else if (has_slot) begin
         own_count <= own_count + 1'b1;
       end
+    end
+  end
+
+  // Keep the last closed crossing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_closed <= '0;
+    end else if (is_marker) begin
+      last_closed <= closed_number;
+    end else if (far_behind_now) begin
+      last_closed <= behind_floor;
     end
   end
 

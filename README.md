@@ -50,7 +50,7 @@ requirement: one hit per tile per cycle at the specified 7.30 ns is
 | clock-pin slew | 150 ps (typical corner) | not measured on the current RTL; run AC: 145.88 ps | top run AC, sign-off | 1c39790 |
 | scan | 2 chains per tile, 12 at the top, 25 MHz | tile chains shift in the tile's sign-off bench; top not measured on the current RTL (run AC: every chain of both routed netlists) | tile run R; own scan shift on top AC | 1c39790 |
 | peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | 0319fbd |
-| configuration and silent lane | one configuration per crossing in every tile; no resync behind a silent lane | bench runs `late_config` and `silent_lane` pass (they fail on the RTL before the mend) | top bench | 0319fbd |
+| configuration and lane faults | a packet applies from one crossing in every tile; a silent lane is marked missing, with no resync | bench runs `late_config` and `silent_lane` pass | top bench | 0319fbd |
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | d5bf88a |
 | tile cells | about 30,000 planned | 22,138 with buffers and ties, against the sign-off bar of 45,000 | tile sign-off, size | d5bf88a |
 | readout bus | exactly 4 cycles | 4: the top bench compares `readout_out` in every cycle after reset with `readout_in` four cycles earlier | top bench | 0319fbd |
@@ -66,14 +66,9 @@ Closed:
   design review table with the findings of the protocol models;
 - the Murphi models of the crossing protocol and the tile pipeline
   (`make model`), which pass;
-- the RTL of both levels; after the freeze at `f490308`, commit `29c21c6`
-  reads a candidate crossing through a whole element for Icarus Verilog 13,
-  and commit `0319fbd` mends two defects that the benches now catch: a
-  configuration packet that closed after its effective crossing had been
-  released applied from different crossings in different tiles, and a lane
-  silent for 129 crossings made the block resync falsely every 128
-  crossings (bench runs `late_config` and `silent_lane`, which fail on the
-  RTL before the mend);
+- the RTL of both levels: a configuration packet applies from one crossing
+  in every tile, and a lane that falls silent costs only its own data
+  (bench runs `late_config` and `silent_lane`);
 - both self-checking benches against the reference model's cases, with the
   mutant bars and 90% line and branch coverage at both levels, in CI;
 - the tile: `SIGNOFF PASS` on run R, in both modes with `scan_en` timed;
@@ -83,14 +78,11 @@ Closed:
 - the hand-off SPEF: one file per corner, scaled as the flow and sign-off
   scale the extraction (`build/LEVEL/handoff/`); timed with the tile's
   files, tile run R gives sign-off's setup and hold to 0.1 ps;
-- the registered lane start decision (commit `f490308`), proven equivalent
-  to the RTL before it by `make proof` (`tb/formal/start_decision.py`); a
-  mutant with the lane priority reversed fails the proof
-  (runs/start_decision_proof.rst; its assumptions are listed below). The
-  proof was not run again after commit `0319fbd`, whose changes lie in the
-  crossing writer and configuration decoder, outside the proven lane
-  receivers and start logic but inside the crossing control that the proof
-  reads.
+- the registered lane start decision, proven equivalent to the RTL that
+  decoded the start from the registered lane words (with the same carry of a
+  silent lane) by `make proof` (`tb/formal/start_decision.py`) on the
+  current RTL; a mutant with the lane priority reversed fails the proof
+  (runs/start_decision_proof.rst; its assumptions are listed below).
 
 Open:
 
@@ -106,12 +98,7 @@ Open:
   current RTL; run AC (RTL before `0319fbd`) stays in `runs/` as the last
   top with a full sign-off;
 - the top's hand-off SPEF files were not written, since run AE has no final
-  database; only the tile's were read against sign-off;
-- `make proof-equivalence` fails at `d5bf88a`: the eight writers'
-  `last_closed`, which the silent-lane mend changes on purpose, are
-  unproven against the earlier RTL, which lacks the mend
-  (runs/start_decision_proof.rst); the proof of the start decision stands
-  only for the RTL before `0319fbd`;
+  database; only the tile's were read against sign-off.
 
 The flow keeps two steps that the current layout does not use. The closing
 ECO's SRAM antenna step (`flow/top/macro_antenna.tcl`, off while
