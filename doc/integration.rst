@@ -327,17 +327,21 @@ What you must not do
 Status
 ------
 
-The tile is signed off (tile run R, ``SIGNOFF PASS``). The top (run AB) passes
-every check of ``signoff`` but the throughput goal, whose locked limit of
-548.0 Mhits/s lies above the 547.95 Mhits/s that one hit per tile per cycle
-gives at 7.30 ns, so the block as a whole is not signed off. Setup, hold,
-DRC, LVS, antennas, IR drop and the clock checks pass, and so do the
-project's own flat timing, clock skew, scan shift, four-state, floorplan,
-pin alignment and TopMetal2 spacing checks. The README gives the figures,
-and ``signoff/pending`` the open item.
+The tile is signed off (tile run R, ``SIGNOFF PASS``), with ``scan_en``
+timed in the shift mode. The top of the current RTL is not: its layout (run
+AE, and the closing ECO on it, run AF) stops before a final database, with
+setup at -6.157 ns at the slow corner on the closing ECO's first route, so
+it has no GDS, no sign-off result and no timing views, and the block is not
+signed off. The top's views and figures that name runs AB or AC describe a
+layout of the RTL before the configuration and silent-lane changes of the
+current RTL; do not integrate them with it. Apart from the throughput goal,
+whose locked limit of 548.0 Mhits/s lies above the 547.95 Mhits/s that one
+hit per tile per cycle gives at 7.30 ns, run AC passed every check of
+``signoff`` and the project's own checks. The README gives the figures, and
+``signoff/pending`` the open item.
 
-The block was closed and signed off with the standard-cell Liberty of the
-OpenROAD platform for the kit (revision 0.1.3). The kit's own copy is a newer
+The tile was signed off, and the top of run AC closed, with the standard-cell
+Liberty of the OpenROAD platform for the kit (revision 0.1.3). The kit's own copy is a newer
 revision (0.1.4), whose cell delays differ by 3 to 5%. With it, the flat
 timing of top runs AA and AB reads setup -0.043 ns at the slow corner in the
 functional mode and hold -0.003 ns at the fast corner in both modes, on paths

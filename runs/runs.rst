@@ -482,3 +482,18 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - not read
      - not read
      - ``stub_finder_route.rst``
+   * - run AF: the closing ECO on run AE's ``12_4_route``, with the
+       early-clock step taking registers alone; attempts without and with a
+       feedthrough step for nets across the lower SRAM row
+     - ``stub_finder``
+     - this record's commit
+     - stopped: first route -6.157 ns (step off); with the step, global
+       route overflow (633, and again in the fourth attempt); no final
+       database
+     - -6.157 (``12_5_eco_route0``, extracted)
+     - not read
+     - -0.670 (``12_5_eco_route0``, extracted)
+     - not read
+     - not read
+     - not read
+     - ``stub_finder_route.rst``

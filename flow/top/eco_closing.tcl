@@ -104,9 +104,12 @@ proc eco_early_clock {prefix levels cell} {
   set clock_pins {}
   foreach inst [$block getInsts] {
     if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+      # Tie cells take the name of the register whose pin they tie (run AE: three sg13g2_tiehi), so only
+      # a sequential cell with a CLK pin is taken; any other instance of that name is listed and left.
       set pin [$inst findITerm CLK]
-      if {$pin eq "NULL"} {
-        error "eco: [$inst getName] has no clock pin CLK"
+      if {$pin eq "NULL" || ![[$inst getMaster] isSequential]} {
+        puts "eco: [$inst getName] ([[$inst getMaster] getName]) is no register, left out"
+        continue
       }
       lappend clock_pins $pin
     }
@@ -675,6 +678,30 @@ proc eco_repair_antennas {report target sizes} {
 }
 eco_repair_antennas $reports/${stage}_antennas_before.txt $::env(ECO_ANTENNA_RATIO) $::env(ECO_ANTENNA_BUFFERS)
 
+# Feedthroughs for the nets that cross the lower SRAM row without one (flow/top/eco_feedthroughs.tcl):
+# those that the earlier stages left, here, and those that this stage's repairs make, after each repair
+# and before legalization. With ECO_FEEDTHROUGH_CELL empty the step is off.
+set ::eco_feedthroughs_on [expr {[info exists ::env(ECO_FEEDTHROUGH_CELL)] && $::env(ECO_FEEDTHROUGH_CELL) ne ""}]
+if {$::eco_feedthroughs_on} {
+  source flow/top/eco_feedthroughs.tcl
+}
+proc eco_feedthrough_pass {tag} {
+  if {$::eco_feedthroughs_on} {
+    eco_feedthroughs $::env(ECO_FEEDTHROUGH_CELL) eft_ $tag $::env(ECO_FEEDTHROUGH_ROWS)
+  }
+}
+eco_feedthrough_pass edit
+# The repairs may size the new feedthroughs up, and a FIRM cell that grew stays on its neighbours
+# (DPL-0033 in run AF, 27 overlaps): before each legalization they become PLACED, so that it can move
+# them by the few sites that they grew.
+proc eco_free_feedthroughs {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match eft_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # Slew and capacitance
 # Run Q's sign-off read u_inner_ram2's A_ADDR[3] at 0.618 ns of slew against the SRAM's 0.595 ns, and
 # u_outer_ram2's B_DOUT[19] driving 68.1 fF against 64 fF, both on nets that the second ECO's new route
@@ -688,6 +715,7 @@ repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESI
 # corner and -0.038 ns at the fast one.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100
 repair_hold
+eco_feedthrough_pass repair
 puts "eco: after the repairs, on the extracted wires (new nets without wires)"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -704,6 +732,7 @@ foreach inst $locked {
   }
 }
 puts "eco: $changed cells resized or freed"
+eco_free_feedthroughs
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -863,12 +892,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100
   set ::env(HOLD_MARGIN) $::env(ECO_POST_HOLD_MARGIN)
   repair_hold
+  eco_feedthrough_pass round$round
   puts "eco: round $round added [expr {[llength [$block getInsts]] - $cells_before}] cells"
   foreach inst $locked {
     if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
       $inst setPlacementStatus PLACED
     }
   }
+  eco_free_feedthroughs
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

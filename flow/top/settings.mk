@@ -237,6 +237,13 @@ TOP_ECO3_MACRO_OUTPUT_CAP := 0.048
 TOP_ECO3_MACRO_OUTPUT_CELL := sg13g2_buf_4
 # In the rounds, a driver left over its capacitance limit gets a buffer of this cell beside it.
 TOP_ECO3_CAPACITANCE_CELL := sg13g2_buf_4
+# Nets that cross the lower SRAM row without a feedthrough get one of this cell at a free slot at a gap's
+# mouth, among this many rows nearest the SRAM row on each side (flow/top/eco_feedthroughs.tcl); empty
+# turns the step off. Run AE's route after the second ECO had 186 such nets, among them the two worst
+# paths. On it, the step found no free slot at the west end of the row and sent those nets to the next
+# gap, and the stage's global route overflowed (run AF, runs/stub_finder_route.rst), so it is off.
+TOP_ECO3_FEEDTHROUGH_CELL :=
+TOP_ECO3_FEEDTHROUGH_ROWS := 20
 # 1 routes the whole design again after the edits; 0 routes only the changed nets, which does not serve
 # with this tool version (see the script).
 TOP_ECO3_REROUTE_ALL := 1

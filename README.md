@@ -25,14 +25,18 @@ The tile is **signed off**: `signoff` on tile run R ends in
 shift mode. Tile run R was rebuilt from an empty folder in this pass and
 wrote its final DEF byte for byte again (`runs/stub_tile_route.rst`).
 
-The top is run AE, laid out from synthesis at commit `0319fbd` with the
-mended crossing writer and configuration decoder. Run AE reached the route after its
-second timing ECO (`12_4_route`), which reads -4.585 ns of setup at the slow
-corner, and then stopped at the start of the closing ECO on an error of its
-early-clock step, whose register list was chosen on the earlier netlist
-(`runs/stub_finder_route.rst`, 'Run AE'). So the top of the current RTL has
-**no final layout and no sign-off result**, and the top's figures in the
-table below that name run AC were measured on the RTL before commit
+The top of the current RTL has **no final layout and no sign-off result**.
+Run AE laid it out from synthesis at commit `0319fbd` up to the route after
+its second timing ECO (`12_4_route`), which reads -4.585 ns of setup at the
+slow corner. The closing ECO on that route (run AF) read -6.157 ns after its
+first route and was stopped (`runs/stub_finder_route.rst`, 'Run AE' and
+'Run AF'). The cause found there: nets that the ECOs' repairs and the scan
+stitching make across the lower SRAM row, without a feedthrough, are routed
+round the SRAMs at 0.4 pF and more, and the ECOs stack hold cells on them.
+A step that gives such nets a feedthrough in the closing ECO found no free
+room at the row's west end and overflowed the global route, so it is in the
+flow but off; mending the cause needs a new placement. The top's figures in
+the table below that name run AC were measured on the RTL before commit
 `0319fbd` and the shift mode before `d5bf88a`.
 
 The throughput goal's locked limit (548.0 Mhits/s) misstates the
@@ -88,25 +92,33 @@ Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
   measured, 547.95 possible at the specified period, 548.0 locked);
-- the top of the current RTL: run AE stopped at the start of the closing
-  ECO (`eco_closing.tcl` found an instance without a `CLK` pin among the
-  registers named by `TOP_ECO3_EARLY_CLOCK_REGISTERS`), with setup at
-  -4.585 ns on its route after the second ECO, where weak gates drive long
-  rerouted wires (an `sg13g2_o21ai_1` on 0.411 pF); the closing ECO was not
-  run again, so `make signoff` fails at this commit, and neither the top's
-  sign-off with `scan_en` timed nor the project's own checks have run on the
-  current RTL; run AC (RTL before `0319fbd`) stays in `runs/` as the last
-  top with a full sign-off;
+- the top of the current RTL: run AE's route after the second ECO reads
+  -4.585 ns, and the closing ECO on it (run AF, with its early-clock step
+  now taking registers alone) read -6.157 ns after its first route, on nets
+  routed round the lower SRAM row; `make signoff` at this commit is
+  expected to end with a top that fails setup, and neither the top's
+  sign-off with `scan_en` timed nor the project's own checks have run on
+  the current RTL; run AC (RTL before `0319fbd`) stays in `runs/` as the
+  last top with a full sign-off;
 - the top's hand-off SPEF files were not written, since run AE has no final
   database; only the tile's were read against sign-off.
 
 The flow keeps two steps that the current layout does not use. The closing
 ECO's SRAM antenna step (`flow/top/macro_antenna.tcl`, off while
 `TOP_MACRO_ANTENNA_LIMIT` is empty) ran in run AD at commit `cd0c73f`, and
-the top's earlier layouts AA to AD are described in
+its feedthrough step (`flow/top/eco_feedthroughs.tcl`, off while
+`TOP_ECO3_FEEDTHROUGH_CELL` is empty) ran in run AF with that variable set
+to `sg13g2_buf_4` (`make -f flow/Makefile TOP_ECO3_FEEDTHROUGH_CELL=sg13g2_buf_4
+top-final`). The top's earlier layouts AA to AD are described in
 `runs/stub_finder_route.rst` with the commits at which they run.
 
 Known weaknesses that no check has failed yet:
+
+- the top's placement gives a feedthrough only to the nets that cross the
+  lower SRAM row at that stage; the scan stitching and every later repair
+  make more such nets (186 on run AE's route after the second ECO), which
+  the route takes round the SRAMs, and the rows at the gaps' mouths and at
+  the row's west end are too full to take feedthroughs for them later;
 
 - the proof of the registered lane start decision (`make proof`) covers the
   functional mode only, models each slot descriptor's clock gate as a clock
