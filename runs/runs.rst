@@ -486,7 +486,7 @@ records beside this file give the tool's lines, the diagnosis and the fix.
        early-clock step taking registers alone; attempts without and with a
        feedthrough step for nets across the lower SRAM row
      - ``stub_finder``
-     - this record's commit
+     - c9f6d68
      - stopped: first route -6.157 ns (step off); with the step, global
        route overflow (633, and again in the fourth attempt); no final
        database
