@@ -45,8 +45,9 @@ proc ft_geometry {} {
 proc ft_slots {master bottom top openings rows_per_side} {
   set block [ord::get_db_block]
   set width [$master getWidth]
+  # Soft and partial blockages leave room for cells
   set blockages [lmap blockage [$block getBlockages] {
-    expr {[$blockage isSoft] ? [continue] : [$blockage getBBox]}
+    expr {[$blockage isSoft] || [$blockage getMaxDensity] > 0 ? [continue] : [$blockage getBBox]}
   }]
   set slots [dict create]
   foreach side {lower upper} {
@@ -120,6 +121,26 @@ proc insert_feedthroughs {cell prefix rows_per_side} {
     set ::ft_slots [ft_slots $master $bottom $top $openings $rows_per_side]
     set ::ft_used [dict create]
     set ::ft_count 0
+    # A later stage finds the buffers of an earlier one on their slots, before legalization moves them:
+    # their slots are taken, and the names go on from the highest number
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp "^${prefix}(\\d+)\$" [$inst getName]  -> number]} {
+        dict set taken [join [$inst getLocation]] 1
+        set ::ft_count [expr {max($::ft_count, $number + 1)}]
+      }
+    }
+    set found 0
+    dict for {side by_opening} $::ft_slots {
+      dict for {index list} $by_opening {
+        set kept [lmap slot $list {expr {[dict exists $taken "[lindex $slot 2] [lindex $slot 3]"] ? [continue] : $slot}}]
+        incr found [expr {[llength $list] - [llength $kept]}]
+        dict set ::ft_slots $side $index $kept
+      }
+    }
+    if {$::ft_count} {
+      puts "feedthroughs: $::ft_count earlier buffers, $found of them still on their slots"
+    }
   }
   set centres [lmap opening $openings {expr {([lindex $opening 0] + [lindex $opening 1]) / 2}}]
 

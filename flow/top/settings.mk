@@ -92,6 +92,12 @@ TOP_PLACE_TIMING_DRIVEN := 1
 # in up to this many rows on each side of the lower SRAM row.
 export TOP_FEEDTHROUGH_CELL := sg13g2_buf_4
 export TOP_FEEDTHROUGH_ROWS := 6
+# Global placement keeps the cell density at the west ends of both logic channels, where the lane inputs
+# enter, at most this high (percent, under its own target density), within this distance (um) of the core's
+# west edge, so that the hold cells and repair buffers of the later stages find room on their own side of
+# the lower SRAM row (flow/top/global_place.tcl).
+export TOP_WEST_ZONE_WIDTH := 400
+export TOP_WEST_ZONE_DENSITY := 70
 # Each readout port gets this buffer beside its tile pin (flow/top/port_buffers.tcl).
 TOP_PORT_BUFFER_CELL := sg13g2_buf_2
 # The tree reaches each clock gate before the flops behind it, by the gate's own delay and its subtree.

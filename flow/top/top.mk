@@ -93,7 +93,7 @@ top-place: $(TOP_BUILD)/8_place.odb $(TOP_BUILD)/reports/7_tm2_spacing.txt $(TOP
 $(TOP_BUILD)/8_1_global_place.md5: FORCE $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 	$(call stamp,flow/common/open.tcl flow/top/global_place.tcl flow/top/feedthroughs.tcl $(TOP_FUNC_SDC) $(TOP_TILE_LIB_SLOW) \
 	  $(TOP_TILE_LIB_FAST),$(call values,TOP_PLACE_DENSITY TOP_PLACE_TIMING_DRIVEN TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
-	    TOP_LAYER_ADJUSTMENTS TOP_GATE_LATENCY TOP_FEEDTHROUGH_CELL TOP_FEEDTHROUGH_ROWS))
+	    TOP_LAYER_ADJUSTMENTS TOP_GATE_LATENCY TOP_FEEDTHROUGH_CELL TOP_FEEDTHROUGH_ROWS TOP_WEST_ZONE_WIDTH TOP_WEST_ZONE_DENSITY))
 
 $(TOP_BUILD)/8_1_global_place.odb: private STAGE_ENV = PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(TOP_PLACE_TIMING_DRIVEN)
 $(TOP_BUILD)/8_1_global_place.odb: $(TOP_BUILD)/7_pdn.odb $(TOP_BUILD)/8_1_global_place.md5
@@ -116,7 +116,8 @@ $(TOP_BUILD)/8_3_ties.odb: $(TOP_BUILD)/8_2_scan_stitch.odb $(TOP_BUILD)/8_3_tie
 
 $(TOP_BUILD)/8_place.md5: FORCE
 	$(call stamp,flow/common/open.tcl flow/common/detail_place.tcl flow/top/detail_place.tcl flow/top/port_buffers.tcl \
-	  flow/top/mirroring.tcl $(TOP_FUNC_SDC),$(call values,TOP_FREE_PORTS TOP_GATE_LATENCY TOP_PORT_BUFFER_CELL))
+	  flow/top/mirroring.tcl flow/top/feedthroughs.tcl $(TOP_FUNC_SDC),$(call values,TOP_FREE_PORTS TOP_GATE_LATENCY \
+	    TOP_PORT_BUFFER_CELL TOP_FEEDTHROUGH_CELL TOP_FEEDTHROUGH_ROWS))
 
 $(TOP_BUILD)/8_place.odb: private STAGE_ENV = FLOW_FREE_PORTS="$(TOP_FREE_PORTS)" PORT_BUFFER_CELL=$(TOP_PORT_BUFFER_CELL)
 $(TOP_BUILD)/8_place.odb: $(TOP_BUILD)/8_3_ties.odb $(TOP_BUILD)/8_place.md5
