@@ -328,11 +328,9 @@ Status
 ------
 
 The tile is signed off (tile run R, ``SIGNOFF PASS``), with ``scan_en``
-timed in the shift mode. The top of the current RTL is not: its layout (run
-AE, and the closing ECO on it, run AF) stops before a final database, with
-setup at -6.157 ns at the slow corner on the closing ECO's first route, so
-it has no GDS, no sign-off result and no timing views, and the block is not
-signed off. The top's views and figures that name runs AB or AC describe a
+timed in the shift mode. The top of the current RTL is not: its layout
+(run AG) has not yet reached a final database, so it has no GDS, no
+sign-off result and no timing views, and the block is not signed off. The top's views and figures that name runs AB or AC describe a
 layout of the RTL before the configuration and silent-lane changes of the
 current RTL; do not integrate them with it. Apart from the throughput goal,
 whose locked limit of 548.0 Mhits/s lies above the 547.95 Mhits/s that one

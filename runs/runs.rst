@@ -497,3 +497,17 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - not read
      - not read
      - ``stub_finder_route.rst``
+   * - run AG: room at the west ends of both channels, feedthroughs for
+       placement's own buffers, from global placement
+     - ``stub_finder``
+     - 2564c90
+     - in progress at this record: first ECO done (``12_1_eco``); routes
+       after the ECOs, closing ECO, final database and sign-off not yet
+       reached
+     - -2.940 (``12_route``, extracted); -0.612 (first ECO, estimated)
+     - not read
+     - -0.538 (``12_route``, extracted); -0.205 (first ECO, estimated)
+     - 0 (``11_2_reroute``)
+     - 0 after the last iteration of ``12_route``
+     - 4,765,504 (``11_2_reroute``)
+     - ``stub_finder_route.rst``

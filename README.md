@@ -26,18 +26,20 @@ shift mode. Tile run R was rebuilt from an empty folder in this pass and
 wrote its final DEF byte for byte again (`runs/stub_tile_route.rst`).
 
 The top of the current RTL has **no final layout and no sign-off result**.
-Run AE laid it out from synthesis at commit `0319fbd` up to the route after
-its second timing ECO (`12_4_route`), which reads -4.585 ns of setup at the
-slow corner. The closing ECO on that route (run AF) read -6.157 ns after its
-first route and was stopped (`runs/stub_finder_route.rst`, 'Run AE' and
-'Run AF'). The cause found there: nets that the ECOs' repairs and the scan
-stitching make across the lower SRAM row, without a feedthrough, are routed
-round the SRAMs at 0.4 pF and more, and the ECOs stack hold cells on them.
-A step that gives such nets a feedthrough in the closing ECO found no free
-room at the row's west end and overflowed the global route, so it is in the
-flow but off; mending the cause needs a new placement. The top's figures in
-the table below that name run AC were measured on the RTL before commit
-`0319fbd` and the shift mode before `d5bf88a`.
+Run AE laid it out at commit `0319fbd` up to the route after its second
+timing ECO, at -4.585 ns of setup, and the closing ECO on it (run AF) did
+not converge: nets that crossed the lower SRAM row without a feedthrough
+were routed round the SRAMs. Their cause was placement: the west ends of
+the channels, where the lane inputs enter, filled up with hold cells and
+repair buffers, and legalization put the overflow across the row, while
+placement's own port and repair buffers got no feedthroughs. Commit
+`2564c90` keeps room at the west ends and gives those nets feedthroughs.
+Run AG, from global placement at that commit, is in progress: at its
+first ECO 48 nets cross the row outside a feedthrough (run AE: 104) and the
+extracted setup of its first route reads -2.940 ns (run AE: -3.378 ns)
+(`runs/stub_finder_route.rst`, 'Run AG'). The top's figures in the table
+below that name run AC were measured on the RTL before commit `0319fbd`
+and the shift mode before `d5bf88a`.
 
 The throughput goal's locked limit (548.0 Mhits/s) misstates the
 requirement: one hit per tile per cycle at the specified 7.30 ns is
@@ -92,16 +94,14 @@ Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
   measured, 547.95 possible at the specified period, 548.0 locked);
-- the top of the current RTL: run AE's route after the second ECO reads
-  -4.585 ns, and the closing ECO on it (run AF, with its early-clock step
-  now taking registers alone) read -6.157 ns after its first route, on nets
-  routed round the lower SRAM row; `make signoff` at this commit is
-  expected to end with a top that fails setup, and neither the top's
-  sign-off with `scan_en` timed nor the project's own checks have run on
-  the current RTL; run AC (RTL before `0319fbd`) stays in `runs/` as the
-  last top with a full sign-off;
-- the top's hand-off SPEF files were not written, since run AE has no final
-  database; only the tile's were read against sign-off.
+- the top of the current RTL: run AG (commit `2564c90`) is in progress and
+  has no final database yet; until it has, `make signoff` at this commit
+  runs the whole top flow, and neither the top's sign-off with `scan_en`
+  timed nor the project's own checks have run on the current RTL; run AC
+  (RTL before `0319fbd`) stays in `runs/` as the last top with a full
+  sign-off;
+- the top's hand-off SPEF files were not written, since run AG has no final
+  database yet; only the tile's were read against sign-off.
 
 The flow keeps two steps that the current layout does not use. The closing
 ECO's SRAM antenna step (`flow/top/macro_antenna.tcl`, off while
@@ -114,11 +114,12 @@ top-final`). The top's earlier layouts AA to AD are described in
 
 Known weaknesses that no check has failed yet:
 
-- the top's placement gives a feedthrough only to the nets that cross the
-  lower SRAM row at that stage; the scan stitching and every later repair
-  make more such nets (186 on run AE's route after the second ECO), which
-  the route takes round the SRAMs, and the rows at the gaps' mouths and at
-  the row's west end are too full to take feedthroughs for them later;
+- the top's placement gives feedthroughs to the nets that cross the lower
+  SRAM row at global placement and in placement's repair; the scan
+  stitching (6 nets in run AG) and the repairs of the clock tree stage and
+  the ECOs (48 nets in all at run AG's first ECO, 23 of them feedthrough
+  nets that run straight through a column gap) still make such nets
+  without one, which the route may take round the SRAMs;
 
 - the proof of the registered lane start decision (`make proof`) covers the
   functional mode only, models each slot descriptor's clock gate as a clock
