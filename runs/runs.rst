@@ -501,12 +501,11 @@ records beside this file give the tool's lines, the diagnosis and the fix.
        placement's own buffers, from global placement
      - ``stub_finder``
      - 2564c90
-     - in progress at this record: first ECO done (``12_1_eco``); routes
-       after the ECOs, closing ECO, final database and sign-off not yet
-       reached
-     - -2.940 (``12_route``, extracted); -0.612 (first ECO, estimated)
+     - in progress at this record: second ECO done (``12_3_eco``); its
+       route, the closing ECO, final database and sign-off not yet reached
+     - -1.251 (``12_2_route``, extracted); -0.618 (second ECO, estimated)
      - not read
-     - -0.538 (``12_route``, extracted); -0.205 (first ECO, estimated)
+     - -0.178 (``12_2_route``, extracted); -0.238 (second ECO, estimated)
      - 0 (``11_2_reroute``)
      - 0 after the last iteration of ``12_route``
      - 4,765,504 (``11_2_reroute``)
