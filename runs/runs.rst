@@ -501,11 +501,12 @@ records beside this file give the tool's lines, the diagnosis and the fix.
        placement's own buffers, from global placement
      - ``stub_finder``
      - 2564c90
-     - in progress at this record: second ECO done (``12_3_eco``); its
-       route, the closing ECO, final database and sign-off not yet reached
-     - -1.251 (``12_2_route``, extracted); -0.618 (second ECO, estimated)
-     - not read
-     - -0.178 (``12_2_route``, extracted); -0.238 (second ECO, estimated)
+     - in progress at this record: route after the second ECO done
+       (``12_4_route``); closing ECO running, final database and sign-off
+       not yet reached
+     - -0.850 (``12_4_route``, extracted)
+     - -376.049 (``12_4_route``, extracted)
+     - -0.422 (``12_4_route``, extracted)
      - 0 (``11_2_reroute``)
      - 0 after the last iteration of ``12_route``
      - 4,765,504 (``11_2_reroute``)

@@ -34,10 +34,10 @@ the channels, where the lane inputs enter, filled up with hold cells and
 repair buffers, and legalization put the overflow across the row, while
 placement's own port and repair buffers got no feedthroughs. Commit
 `2564c90` keeps room at the west ends and gives those nets feedthroughs.
-Run AG, from global placement at that commit, is in progress: after its
-second ECO 62 nets cross the row outside a feedthrough (run AE: 200), and
-the extracted setup of its route after the first ECO reads -1.251 ns (run
-AE: -2.045 ns)
+Run AG, from global placement at that commit, is in progress: its route
+after the second ECO reads -0.850 ns of setup and -0.422 ns of hold,
+extracted at the slow corner (run AE: -4.585 ns), with 63 nets across the
+row outside a feedthrough (run AE: 203), and its closing ECO is running
 (`runs/stub_finder_route.rst`, 'Run AG'). The top's figures in the table
 below that name run AC were measured on the RTL before commit `0319fbd`
 and the shift mode before `d5bf88a`.
