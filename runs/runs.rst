@@ -501,12 +501,11 @@ records beside this file give the tool's lines, the diagnosis and the fix.
        placement's own buffers, from global placement
      - ``stub_finder``
      - 2564c90
-     - in progress at this record: route after the second ECO done
-       (``12_4_route``); closing ECO running, final database and sign-off
-       not yet reached
-     - -0.850 (``12_4_route``, extracted)
-     - -376.049 (``12_4_route``, extracted)
-     - -0.422 (``12_4_route``, extracted)
+     - closing ECO done, its first route clean in the functional mode;
+       final database, GDS and sign-off not reached at this record
+     - +0.012 (closing ECO's route, extracted); -0.850 (``12_4_route``)
+     - 0.000 (closing ECO's route); -376.049 (``12_4_route``)
+     - +0.003 (closing ECO's route, extracted); -0.422 (``12_4_route``)
      - 0 (``11_2_reroute``)
      - 0 after the last iteration of ``12_route``
      - 4,765,504 (``11_2_reroute``)

@@ -35,9 +35,11 @@ repair buffers, and legalization put the overflow across the row, while
 placement's own port and repair buffers got no feedthroughs. Commit
 `2564c90` keeps room at the west ends and gives those nets feedthroughs.
 Run AG, from global placement at that commit, is in progress: its route
-after the second ECO reads -0.850 ns of setup and -0.422 ns of hold,
-extracted at the slow corner (run AE: -4.585 ns), with 63 nets across the
-row outside a feedthrough (run AE: 203), and its closing ECO is running
+after the second ECO reads -0.850 ns of setup (run AE: -4.585 ns), and the
+closing ECO's route reads +0.012 ns of setup and +0.003 ns of hold in the
+functional mode on the flow's own extraction, with three fanout violations
+left; its final database, GDS, sign-off and the project's own checks have
+not run yet
 (`runs/stub_finder_route.rst`, 'Run AG'). The top's figures in the table
 below that name run AC were measured on the RTL before commit `0319fbd`
 and the shift mode before `d5bf88a`.
