@@ -141,7 +141,9 @@ export TOP_HOLD_COARSE_CELLS := sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # Detailed route
 export TOP_ROUTE_SETUP_MARGIN := 0.05
 export TOP_ROUTE_ITERATIONS := 64
-export TOP_ROUTE_THREADS := 8
+# Detailed routing is the longest step. The top's routes start after the tile's flow has ended, so they
+# run on twelve threads, pinned like the four of every other step; three cores stay free for sign-off.
+export TOP_ROUTE_THREADS := 12
 export TOP_ANTENNA_ROUNDS := 2
 # The route after the ECO repairs antennas in three rounds: two left one lane input over the ratio (248
 # against 200) in the first routed top.
