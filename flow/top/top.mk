@@ -3,7 +3,7 @@
 include $(ROOT)/flow/top/settings.mk
 
 .PHONY: top-script top top-synth top-floorplan top-pins top-pdn top-place top-congestion top-check top-early top-cts \
-  top-global-route top-route top-final top-views top-signoff clean-top
+  top-global-route top-route top-final top-views top-signoff top-handoff-timing clean-top
 
 TOP_LEVEL_ENV = DESIGN_NAME=$(TOP) BUILD_DIR=$(TOP_BUILD) REPORT_DIR=$(TOP_BUILD)/reports \
   FLOW_SDC=$(TOP_FUNC_SDC) SIGNAL_LAYERS=$(TOP_MIN_ROUTING_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
@@ -421,6 +421,17 @@ $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb $(ROOT)/flo
 top-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/$(TOP).gds $(TOP_TILE_FINAL_DIR)/stub_tile.lef \
   $(foreach corner,slow typ fast,$(TOP_TILE_FINAL_DIR)/stub_tile_$(corner).lib) $(TOP_TILE_FINAL_DIR)/stub_tile.gds
 	cd $(ROOT) && signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+
+# Timing of the hand-off netlist and SPEF, one session for each mode and corner (a report for the
+# integration notes; flow/top/handoff_timing.tcl)
+top-handoff-timing: $(TOP_BUILD)/$(TOP).v $(foreach corner,slow typ fast,$(TOP_TILE_FINAL_DIR)/stub_tile_$(corner).lib)
+	@mkdir -p $(TOP_BUILD)/reports
+	cd $(ROOT) && for mode in func shift; do for corner in slow typ fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_BUILD=$(TOP_BUILD) HANDOFF_TILE=$(TOP_TILE_FINAL_DIR) \
+	    HANDOFF_CELLS=$(FLOW_HOME)/platforms/ihp-sg13g2/lib sta -no_init -no_splash -exit flow/top/handoff_timing.tcl \
+	    > $(TOP_BUILD)/reports/handoff_timing_$${mode}_$$corner.txt 2>&1 || exit 1; \
+	  grep "^handoff_timing:\|annotated\|^Error" $(TOP_BUILD)/reports/handoff_timing_$${mode}_$$corner.txt; \
+	done; done
 
 # Analysis session
 # Runs SCRIPT on a stage of the top, with the top's settings and the tile's final views:
