@@ -57,9 +57,7 @@ in the repository.
    * - top GDS, LEF
      - ``make -f flow/Makefile top-views``
      - ``build/stub_finder/stub_finder.gds``, ``stub_finder.lef``
-     - routed top with the tiles' layout; the last full sign-off is run
-       AC's, on the RTL before the two mends of the current RTL, whose top
-       has no final layout yet (see the README)
+     - routed top with the tiles' layout (top run AG, the current RTL)
    * - top Liberty
      - ``make -f flow/Makefile top-views``
      - ``build/stub_finder/stub_finder_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -84,6 +82,11 @@ as the flow scales it for its own timing (``RCX_CAP_SCALE`` in
 ``flow/common/settings.mk``). Time setup with the slow file and hold with the
 fast file. The unscaled extraction is not handed over, because it times the
 tile's readout and clock-gate paths 0.2 to 0.3 ns better than sign-off.
+Read into OpenSTA with each mode's constraints, one session a corner, the
+top's files of run AG give sign-off's setup and hold at every corner in
+both modes to within 1.3 ps (``make -f flow/Makefile top-handoff-timing``,
+``flow/top/handoff_timing.tcl``), and the tile's files of run R give its
+setup and hold to within 0.1 ps.
 
 The views for the top must come from the tile after its clock tree, because a
 view of the placed tile carries an unbuffered clock net. By default
@@ -95,17 +98,17 @@ delays. The views model the functional mode: ``scan_en`` and ``test_mode``
 are held low by case analysis and have no timing arcs, and the scan ports are
 timed as the functional constraints time them. The clock port carries the
 block's insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path`` (3.255 and 3.809 ns at the slow corner, 1.397 and
-1.662 ns at the fast one, in the top's views from the final database of run
-AC at commit ``1c39790``), which the chip's clock tree must balance. Against
-the block's clock port, the inputs therefore have negative setup and large
-hold values, which that insertion delay offsets: at the slow corner of run
-AC's view the hold tables reach 2.896 ns (``lane_inner_data[76]``) and the
-setup tables lie between -2.814 and -0.145 ns. Run AB's views were read for their
-pins (all 536 of the DEF, every signal pin with arcs but ``scan_en`` and
-``test_mode``) and for the order of their corners (run AC's slow view has
-536 pin groups as well; its arcs were not read one by one), but no design has been
-timed with them against the block's own sign-off, so their accuracy as a
+``max_clock_tree_path`` (2.759 and 3.952 ns at the slow corner, 1.211 and
+1.787 ns at the fast one, in the top's views from the final database of run
+AG), which the chip's clock tree must balance. Against the block's clock
+port, the inputs therefore have negative setup and large hold values, which
+that insertion delay offsets: at the slow corner of run AG's view the hold
+tables reach 2.957 ns and the setup tables lie between -2.856 and
+-0.043 ns. Run AB's views were read for their pins (all 536 of the DEF,
+every signal pin with arcs but ``scan_en`` and ``test_mode``) and for the
+order of their corners; run AG's slow and fast views have 536 pin groups as
+well, and their arcs were not read one by one. No design has been timed
+with the views against the block's own sign-off, so their accuracy as a
 model is not shown.
 
 The targets of the top-level ``Makefile`` are these.
@@ -173,7 +176,7 @@ setup, replace that helper by the same reference in your own flow.
 Outline and supplies
 --------------------
 
-The die is a rectangle of 4,254.24 x 1,409.94 um (top run AB). The block's supply pins
+The die is a rectangle of 4,254.24 x 1,409.94 um (top runs AB to AG). The block's supply pins
 are ``VDD`` and ``VSS`` on TopMetal2, on its ring and straps. You connect
 them from above. Inside, TopMetal1 reaches the tiles' Metal5 pins and the
 Metal5 straps over the SRAMs, which reach the SRAMs' Metal4 pins (``VDD!``,
@@ -266,11 +269,14 @@ Clock, reset and test mode
 Drive ``clk`` with the core clock and nothing else. Do not gate or divide it
 in front of the block, because the block gates its own registers. The block
 balances its tree with the tiles' insertion delay, and its skew limit of
-0.6 ns covers the paths between tiles. In top run AB the mean clock arrival at
-the block's registers, which the port budgets count from, is 3.70 ns at the
-slow corner, 2.32 ns at the typical and 1.56 ns at the fast corner (sign-off's
-figures), and the registers of both levels arrive within 0.589 ns of each
-other at the slow corner (the project's own clock skew check).
+0.6 ns covers the paths between tiles. In top run AG the mean clock arrival at
+the block's registers, which the port budgets count from, is 3.76 ns at the
+slow corner, 2.36 ns at the typical and 1.59 ns at the fast corner (sign-off's
+figures). The clock pins of both levels and the SRAMs arrive within 1.213 ns
+of each other at the slow corner and 0.579 ns at the fast one (the project's
+own clock skew check), over the 0.6 ns that the specification allows: two
+SRAMs are clocked about 0.5 ns before the rest. Every path between a tile
+and the top or another tile sees at most 0.533 ns of skew.
 
 ``rst_n`` may be asserted at any time, asynchronously. Hold it low for at
 least four cycles with ``clk`` running, because the two-flop synchronizer and
@@ -289,10 +295,14 @@ earlier than a rising edge of ``clk`` and let it settle at the block's port
 within 10 ns after that edge (both measured against the mean clock arrival
 at the registers). Inside the tile it then reaches every scan-enable pin and
 every clock gate's test enable with 22.9 ns of setup slack before the next
-edge at 40 ns, and holds with 0.53 ns to spare (tile run R). The top's own
-``scan_en`` paths are timed by the top's sign-off. Inside the tile the slowest
-branch of the ``scan_en`` tree takes 5.80 ns at the slow corner (2.03 ns at
-the fast one). The capture is timed at the shift clock, as a stuck-at
+edge at 40 ns, and holds with 0.53 ns to spare (tile run R). Inside the tile
+the slowest branch of the ``scan_en`` tree takes 5.80 ns at the slow corner
+(2.03 ns at the fast one). At the top (run AG, timed with the hand-off SPEF,
+the tiles' pins as their views time them) the slowest branch reaches the
+sorter's capture clock gate 7.10 ns after the port at the slow corner
+(4.13 ns typical, 2.44 ns fast), with 21.4 ns of setup slack, and the
+``scan_en`` paths hold with 0.48 ns to spare at the fast corner; sign-off's
+shift mode passes on it. The capture is timed at the shift clock, as a stuck-at
 capture at 25 MHz. No at-speed capture is timed.
 
 Scan chains
@@ -302,7 +312,7 @@ The block has twelve chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7
 run through the tiles (chain 2t+j through tile t's chain j) and chains 8 to
 11 through the top's own flops. The chains are stitched by location after
 global placement, and each level's flow writes the order of its chains to
-``reports/scan_chains.txt`` in its build folder. In tile run R and top run AB
+``reports/scan_chains.txt`` in its build folder. In tile run R and top run AG
 each tile chain holds 1,930 flops and each of the top's four chains 1,384,
 and ``make own-scan-shift`` shifts a pattern through every chain of both
 routed netlists. The project provides no test patterns.
@@ -328,20 +338,26 @@ Status
 ------
 
 The tile is signed off (tile run R, ``SIGNOFF PASS``), with ``scan_en``
-timed in the shift mode. The top of the current RTL is not: its layout
-(run AG) has not yet reached a final database, so it has no GDS, no
-sign-off result and no timing views, and the block is not signed off. The top's views and figures that name runs AB or AC describe a
-layout of the RTL before the configuration and silent-lane changes of the
-current RTL; do not integrate them with it. Apart from the throughput goal,
-whose locked limit of 548.0 Mhits/s lies above the 547.95 Mhits/s that one
-hit per tile per cycle gives at 7.30 ns, run AC passed every check of
-``signoff`` and the project's own checks. The README gives the figures, and
-``signoff/pending`` the open item.
+timed in the shift mode. The top of the current RTL has a final layout and
+views (run AG, built at commit ``0a336b4``), and ``signoff`` on it
+(commit ``a1b0f80``) passes every check in both modes, with ``scan_en``
+timed, but the throughput goal, whose locked limit of 548.0 Mhits/s lies
+above the 547.95 Mhits/s that one hit per tile per cycle gives at 7.30 ns.
+The block is not signed off: besides that goal, two of the project's own
+checks fail on run AG. Flat timing across the hierarchy reads -0.003 ns of
+setup at the slow corner on one lane input path (every path across a tile
+boundary passes), and the clock spread over all clock pins is 1.213 ns at
+the slow corner against 0.6 ns. The README gives the figures,
+``signoff/pending`` the open item of sign-off, and
+``runs/stub_finder_route.rst`` the diagnosis. Views and figures that name
+runs AB or AC describe a layout of the RTL before the configuration and
+silent-lane changes of the current RTL; do not integrate them with it.
 
-The tile was signed off, and the top of run AC closed, with the standard-cell
+The tile was signed off, and the top of run AG timed by sign-off, with the standard-cell
 Liberty of the OpenROAD platform for the kit (revision 0.1.3). The kit's own copy is a newer
 revision (0.1.4), whose cell delays differ by 3 to 5%. With it, the flat
 timing of top runs AA and AB reads setup -0.043 ns at the slow corner in the
 functional mode and hold -0.003 ns at the fast corner in both modes, on paths
 inside the block, while every path across a tile boundary passes. If your
-chip flow reads revision 0.1.4, expect these misses.
+chip flow reads revision 0.1.4, expect these misses. Run AG was not timed with
+revision 0.1.4.

@@ -510,3 +510,17 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 after the last iteration of ``12_route``
      - 4,765,504 (``11_2_reroute``)
      - ``stub_finder_route.rst``
+   * - run AG rebuilt from an empty folder on a new machine, top routes on
+       12 threads; every stage figure of run AG's record read again equal
+     - ``stub_finder``
+     - 0a336b4 (layout), a1b0f80 (sign-off)
+     - GDS, views and full sign-off (``SIGNOFF OPEN``, open: the
+       throughput goal); own checks fail flat timing (-0.003 ns) and
+       clock spread (1.213 ns)
+     - +0.012 (sign-off)
+     - 0 (sign-off)
+     - +0.003 (sign-off, fast corner)
+     - 0 (``11_2_reroute``)
+     - 0 (sign-off DRC)
+     - 733,905 (sign-off)
+     - ``stub_finder_route.rst``

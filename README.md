@@ -12,60 +12,67 @@ hardened tile (`stub_tile`) and ten SRAM macros.
 
 ![routed top](runs/stub_finder_routed.png)
 
-The picture shows the routed top of run AC, the last top with a final
-layout (on the RTL before commit `0319fbd`): the ten SRAMs in two rows of five
-columns, the top's logic in the bands between them and above the tiles, and
-the four tiles along the south edge with 20.16 um channels between them. It
-is drawn by `flow/common/image.py` from the final DEF.
+The picture shows the routed top of run AG: the ten SRAMs in two rows of
+five columns, the top's logic in the bands between them and above the
+tiles, and the four tiles along the south edge with 20.16 um channels
+between them. It is drawn by `flow/common/image.py` from the final DEF.
 
 ## Status
 
 The tile is **signed off**: `signoff` on tile run R ends in
-`SIGNOFF PASS stub_tile` at commit `d5bf88a`, with `scan_en` now timed in the
-shift mode. Tile run R was rebuilt from an empty folder in this pass and
-wrote its final DEF byte for byte again (`runs/stub_tile_route.rst`).
+`SIGNOFF PASS stub_tile`, with `scan_en` timed in the shift mode; it was
+rebuilt from an empty folder at commit `0a336b4` with run R's final DEF
+byte for byte and passed again (`runs/stub_tile_route.rst`,
+`runs/stub_finder_route.rst`).
 
-The top of the current RTL has **no final layout and no sign-off result**.
-Run AE laid it out at commit `0319fbd` up to the route after its second
-timing ECO, at -4.585 ns of setup, and the closing ECO on it (run AF) did
-not converge: nets that crossed the lower SRAM row without a feedthrough
-were routed round the SRAMs. Their cause was placement: the west ends of
-the channels, where the lane inputs enter, filled up with hold cells and
-repair buffers, and legalization put the overflow across the row, while
-placement's own port and repair buffers got no feedthroughs. Commit
-`2564c90` keeps room at the west ends and gives those nets feedthroughs.
-Run AG, from global placement at that commit, is in progress: its route
-after the second ECO reads -0.850 ns of setup (run AE: -4.585 ns), and the
-closing ECO's route reads +0.012 ns of setup and +0.003 ns of hold in the
-functional mode on the flow's own extraction, with three fanout violations
-left; its final database, GDS, sign-off and the project's own checks have
-not run yet
-(`runs/stub_finder_route.rst`, 'Run AG'). The top's figures in the table
-below that name run AC were measured on the RTL before commit `0319fbd`
-and the shift mode before `d5bf88a`.
+The top of the current RTL has a final layout, GDS, hand-off views and a
+full sign-off: run AG, built from an empty folder at commit `0a336b4` and
+signed off at commit `a1b0f80` (`runs/stub_finder_route.rst`, 'Run AG
+rebuilt from an empty folder'). `signoff` ends in
+`SIGNOFF OPEN stub_finder`: every check passes, in both modes with `scan_en`
+timed, but for the throughput goal below.
+
+The project's own checks on run AG fail twice, so the top is **not signed
+off** at the specification's targets:
+
+- flat timing across the hierarchy reads -0.003 ns of setup at the slow
+  corner in the functional mode, on the lane input `lane_outer_data[120]`
+  (every one of the 39 tile-boundary groups passes); the top's own view
+  reads +0.199 ns on the same path, because the input budget is counted
+  from the mean register clock arrival, which the tiles' registers move
+  later in the flat reading;
+- the clock spread over all 20,994 clock pins is 1.213 ns at the slow
+  corner against the specification's 0.6 ns (0.579 ns at the fast corner):
+  two SRAMs (`u_stub_ram1`, `u_outer_ram0`) are clocked 0.5 ns before the
+  other eight, and the top's registers span 0.720 ns. Every path-based
+  skew group, tile to tile included, stays within 0.533 ns.
 
 The throughput goal's locked limit (548.0 Mhits/s) misstates the
 requirement: one hit per tile per cycle at the specified 7.30 ns is
 547.95 Mhits/s, which the design reaches (547.9 measured). It stands open in
-`signoff/pending`, so the whole design is **not signed off**.
+`signoff/pending`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| tile setup, slow corner, 5% OCV, 0.22 ns uncertainty | worst slack >= 0 | +0.029 ns | tile run R, sign-off | d5bf88a |
-| tile hold, every corner | >= 0 | +0.061 ns (fast corner, both modes) | tile run R, sign-off | d5bf88a |
+| tile setup, slow corner, 5% OCV, 0.22 ns uncertainty | worst slack >= 0 | +0.029 ns | tile run R, sign-off | d5bf88a, again at 0a336b4 |
+| tile hold, every corner | >= 0 | +0.061 ns (fast corner, both modes) | tile run R, sign-off | d5bf88a, again at 0a336b4 |
 | tile shift mode with `scan_en` timed | setup and hold >= 0 | setup +22.916 ns (the `scan_en` tree, 5.80 ns to its farthest pin), hold +0.061 ns; `scan_en` hold +0.529 ns | tile run R, sign-off and OpenSTA with the hand-off SPEF | d5bf88a |
-| top setup and hold, both modes | >= 0 | not measured on the current RTL; run AC: setup +0.094 ns, hold +0.039 ns, `scan_en` not timed | top run AC, sign-off | 1c39790 |
-| flat timing and skew, tile-to-tile included | >= 0, skew <= 0.6 ns | not measured on the current RTL; run AC: pass, spread 0.552 ns | own checks on tile R and top AC | 1c39790 |
-| clock-pin slew | 150 ps (typical corner) | not measured on the current RTL; run AC: 145.88 ps | top run AC, sign-off | 1c39790 |
-| scan | 2 chains per tile, 12 at the top, 25 MHz | tile chains shift in the tile's sign-off bench; top not measured on the current RTL (run AC: every chain of both routed netlists) | tile run R; own scan shift on top AC | 1c39790 |
+| top setup, slow corner, 5% OCV | worst slack >= 0 | +0.012 ns (functional); +21.394 ns (shift) | top run AG, sign-off | a1b0f80 |
+| top hold, every corner | >= 0 | +0.003 ns (fast corner, both modes) | top run AG, sign-off | a1b0f80 |
+| top shift mode with `scan_en` timed | setup and hold >= 0 | `scan_en` paths: setup +21.395 ns (slow), hold +0.482 ns (fast); the top's `scan_en` tree takes 7.10 ns to its farthest pin (slow) | top run AG, sign-off and OpenSTA with the hand-off SPEF | a1b0f80 |
+| flat timing, tile-to-tile paths included | >= 0 | **not met**: setup -0.003 ns (functional, slow), hold +0.003 ns; all 39 boundary groups pass | own checks on tile R and top AG | a1b0f80 |
+| skew, tile-to-tile paths included | <= 0.6 ns | **not met**: 1.213 ns over all clock pins (slow), 0.579 ns (fast); path groups within 0.533 ns | own checks on tile R and top AG | a1b0f80 |
+| clock-pin slew | 150 ps (typical corner) | 101.4 ps | top run AG, sign-off | a1b0f80 |
+| scan | 2 chains per tile, 12 at the top, 25 MHz | every chain of both routed netlists shifts (2 in the tile, 12 at the top) | own scan shift on tile R and top AG | a1b0f80 |
+| hand-off SPEF | gives sign-off's margins | top: setup and hold within 1.3 ps of sign-off's in both modes at three corners; tile: within 0.1 ps | `make -f flow/Makefile top-handoff-timing` on top AG; tile run R | a1b0f80; d5bf88a |
 | peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | 0319fbd |
 | configuration and lane faults | a packet applies from one crossing in every tile; a silent lane is marked missing, with no resync | bench runs `late_config` and `silent_lane` pass | top bench | 0319fbd |
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | d5bf88a |
 | tile cells | about 30,000 planned | 22,138 with buffers and ties, against the sign-off bar of 45,000 | tile sign-off, size | d5bf88a |
 | readout bus | exactly 4 cycles | 4: the top bench compares `readout_out` in every cycle after reset with `readout_in` four cycles earlier | top bench | 0319fbd |
-| tile utilization | 50% | 53.1% placed | own floorplan check on tile R | 2ddbc83 |
-| static IR drop | 1% tile, 2% top | tile 0.10% | tile run R, sign-off | d5bf88a |
-| DRC, LVS, antennas | clean, ratio <= 200 | tile clean in all three | tile run R, sign-off | d5bf88a |
+| tile utilization | 50% | 53.1% placed | own floorplan check on tile R | a1b0f80 |
+| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.061% | tile run R, top run AG, sign-off | d5bf88a; a1b0f80 |
+| DRC, LVS, antennas | clean, ratio <= 200 | clean in all three at both levels | tile run R, top run AG, sign-off | d5bf88a; a1b0f80 |
 
 ## Closed and open
 
@@ -81,12 +88,17 @@ Closed:
 - both self-checking benches against the reference model's cases, with the
   mutant bars and 90% line and branch coverage at both levels, in CI;
 - the tile: `SIGNOFF PASS` on run R, in both modes with `scan_en` timed;
-- `scan_en` timed in the shift mode at both levels, as a tester input with
-  10 ns after the clock edge at most and 0 ns at least (the integration
-  notes give the settling time);
-- the hand-off SPEF: one file per corner, scaled as the flow and sign-off
-  scale the extraction (`build/LEVEL/handoff/`); timed with the tile's
-  files, tile run R gives sign-off's setup and hold to 0.1 ps;
+- the top's layout of the current RTL (run AG): final database, GDS, LEF,
+  Liberty at three corners, netlist, SDC and hand-off SPEF, and `signoff`
+  with every check passed but the throughput goal, in both modes with
+  `scan_en` timed as a tester input (10 ns after the clock edge at most,
+  0 ns at least; the integration notes give the settling time);
+- the hand-off SPEF of both levels: one file per corner, scaled as the flow
+  and sign-off scale the extraction (`build/LEVEL/handoff/`); timed with
+  these files, the top gives sign-off's setup and hold to 1.3 ps and the
+  tile to 0.1 ps;
+- the project's own scan shift, four-state, floorplan, pin alignment,
+  TopMetal2 spacing and clock-slew checks on run AG;
 - the registered lane start decision, proven equivalent to the RTL that
   decoded the start from the registered lane words (with the same carry of a
   silent lane) by `make proof` (`tb/formal/start_decision.py`) on the
@@ -97,14 +109,18 @@ Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
   measured, 547.95 possible at the specified period, 548.0 locked);
-- the top of the current RTL: run AG (commit `2564c90`) is in progress and
-  has no final database yet; until it has, `make signoff` at this commit
-  runs the whole top flow, and neither the top's sign-off with `scan_en`
-  timed nor the project's own checks have run on the current RTL; run AC
-  (RTL before `0319fbd`) stays in `runs/` as the last top with a full
-  sign-off;
-- the top's hand-off SPEF files were not written, since run AG has no final
-  database yet; only the tile's were read against sign-off.
+- flat timing on run AG: -0.003 ns of setup at the slow corner, on the lane
+  input path `lane_outer_data[120]` to `outer_data[120]`, whose two
+  `sg13g2_buf_2` repeaters drive 0.32 and 0.34 pF;
+- the clock spread on run AG: 1.213 ns over all clock pins at the slow
+  corner against 0.6 ns. The tree stage already left `u_stub_ram1` and
+  `u_outer_ram0` 0.45 ns before the register median (a probe on `9_cts`);
+  the clock balance step treats clock gates and tiles only, and no step of
+  the flow aims at the spread over all clock pins. No ECO for either miss
+  was made in this pass (`runs/stub_finder_route.rst`).
+
+Run AC (commit `1c39790`, the RTL before commit `0319fbd`) is the last
+earlier top with a full sign-off; it is described in `runs/`.
 
 The flow keeps two steps that the current layout does not use. The closing
 ECO's SRAM antenna step (`flow/top/macro_antenna.tcl`, off while
@@ -123,7 +139,9 @@ Known weaknesses that no check has failed yet:
   the ECOs (48 nets in all at run AG's first ECO, 23 of them feedthrough
   nets that run straight through a column gap) still make such nets
   without one, which the route may take round the SRAMs;
-
+- the top's margins at sign-off are thin (+0.012 ns setup, +0.003 ns hold),
+  and lane input paths still run through `sg13g2_buf_2` repeaters that
+  drive over 0.3 pF with about 1 ns of slew;
 - the proof of the registered lane start decision (`make proof`) covers the
   functional mode only, models each slot descriptor's clock gate as a clock
   enable, cuts out the configuration decoder, and assumes that registers
@@ -132,18 +150,18 @@ Known weaknesses that no check has failed yet:
 - under the kit's own standard-cell Liberty (revision 0.1.4, newer than the
   platform's 0.1.3 that the flow and sign-off read), flat timing of runs AA
   to AC read setup -0.043 ns at the slow corner and hold down to -0.013 ns
-  at the fast corner; run AE was not timed with it, and the margins hold only
+  at the fast corner; run AG was not timed with it, and the margins hold only
   for the views that sign-off uses;
 - a probe with a stricter copy of the kit's antenna deck (made by hand, not
   part of the project or of sign-off) read up to 229.5 at an SRAM input in
   run AC's GDS, over the 220 that may stand under such a deck, because
   OpenROAD's checker reads the SRAMs' gate areas but not their own wiring
-  (`runs/stub_finder_route.rst`, 'Run AD'); the probe was not run on run AE;
+  (`runs/stub_finder_route.rst`, 'Run AD'); the probe was not run on run AG;
 - the checker sees the tile's antenna values only in the closing ECO: the
   routes before it protect the tile's inputs by a diode beside each pin,
   which the router may join through a higher metal;
-- the four tile clock pins are driven by `sg13g2_buf_2` with 0.34 ns of slew
-  at the slow corner (run X's database; run AE's were not read); sign-off's
+- the four tile clock pins are driven by `sg13g2_buf_2` with 0.35 to 0.38 ns
+  of slew at the slow corner (run AG, read with the hand-off SPEF); sign-off's
   clock-slew check counts register pins only, and the tile's Liberty limit
   on that pin is met;
 - the closing ECO's status judges setup and hold in the functional mode
@@ -158,14 +176,12 @@ Known weaknesses that no check has failed yet:
   the nets that it changes, and setup repair then chases misses that a
   session of its own does not see;
 - the tile's margins at sign-off are thin (+0.029 ns setup, +0.061 ns hold);
-- the top's clock balance (`flow/top/clock_balance.tcl`) only adds delay and
-  runs in the first two ECOs only; no step of the closing ECO aims at the
-  clock spread;
 - `flow/top/floorplan.tcl` divides the tile's height by the row height in
   floating point, so the tile row is 225 rows for a tile of 224; the spare
   row above the tiles holds channel cells.
 
-`signoff/pending` lists each miss with its figure. `runs/runs.rst` has the
+`signoff/pending` lists each open item of sign-off with its figure; the
+misses of the project's own checks are listed above. `runs/runs.rst` has the
 table of runs and links to their records.
 
 ## Using the repository
@@ -185,6 +201,7 @@ in `$PDK_ROOT`. The Murphi models need `rumur`.
 | `make tile`, `make top` | the physical flow of each level |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC (`doc/integration.rst`) |
 | `make own-checks` | the project's own sign-off scripts on the latest runs |
+| `make -f flow/Makefile top-handoff-timing` | times the top's hand-off netlist and per-corner SPEF in both modes with OpenSTA (a report in `build/stub_finder/reports/`, not a check) |
 | `make own-flat-summary` | writes `runs/flat_timing.txt` from the flat timing logs of `make own-checks` |
 | `make signoff` | rebuilds every level (the tile and the top side by side, `make -j2`), runs `signoff` on each and the project's own checks |
 
