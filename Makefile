@@ -12,9 +12,10 @@ CI_OUT := build/ci
 # Checks run on every change
 test: unit bench tile flow-check early floorplan-check
 
-# Run the unit tests of the reference model, of the tile's antenna view and of the SRAM antenna procs
+# Run the unit tests of the reference model, of the tile's antenna view, of the SRAM antenna procs and of the
+# strict antenna judge
 unit:
-	$(PYTHON) -m pytest -q model flow/tile flow/top
+	$(PYTHON) -m pytest -q model flow/tile flow/top signoff
 
 # Run the benches, mutants and coverage, the sign-off groups of function, on both levels
 bench:

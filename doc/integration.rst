@@ -123,7 +123,8 @@ The targets of the top-level ``Makefile`` are these.
      - ``unit``, ``bench``, ``tile``, ``flow-check``, ``early`` and
        ``floorplan-check``, the checks run on every change
    * - ``unit``
-     - the reference model's unit tests
+     - the unit tests of the reference model, the tile's antenna view, the
+       SRAM antenna procs and the strict antenna check's report reader
    * - ``bench``
      - the benches, mutants and their sign-off groups on both levels
    * - ``tile``

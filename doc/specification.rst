@@ -729,6 +729,57 @@ At sign-off the worst static drop is 0.10% in the tile (tile run R) and
 holds each supply ideal over its pin shapes, so the top's figure leaves out
 the chip grid above the block.
 
+Antennas
+--------
+
+The kit allows a cumulative metal area of at most 200 times the gate area
+that a net reaches (rule Ant.b, ``ANTENNACUMAREARATIO`` in the technology
+LEF). Sign-off's antenna check does not see the metal and gates inside the
+SRAMs and tiles. The kit's own KLayout deck counts a diode or driver for the
+whole net even where only a higher metal joins it, so it passes most faults
+at tile and SRAM inputs too.
+
+The project's own check (``make own-checks``, ``own-antenna``) runs a
+stricter copy of the kit's deck on the GDS of each level, ``stub_tile`` first
+and then ``stub_finder``. The copy is made from the installed deck each time
+the check runs (``build/checks/antenna/strict.drc``). In it a diode or driver
+counts only from the metal that joins it, and a cumulative metal ratio of up
+to 220 may stand. The check fails on an Ant.b item over 220 and on any item
+of another rule, because the deck writes those only where the kit's limit is
+reached. It also fails when it cannot judge: on a missing GDS, a KLayout
+error or time-out, or a report that it cannot read or that lacks any of the
+deck's 31 rule categories. A run on the top takes over half an hour, and
+KLayout is stopped after 90 minutes (``OWN_ANTENNA_TIMEOUT``, in seconds).
+To judge other layouts, set ``OWN_TILE_GDS`` and ``OWN_TOP_GDS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - File in ``build/checks/antenna/LEVEL``
+     - Contents
+   * - ``strict_antenna.txt``
+     - the counts of categories, items and items over the limit, then one
+       line per item
+   * - ``antenna.lyrdb``
+     - KLayout's marker database, to view the items on the layout
+   * - ``klayout.log``
+     - the deck's log
+
+An item line gives the rule, the layer, the ratio, the centre of the gate
+shape in um and the verdict, for example
+``Ant.b Metal3 232.000 1204.565 310.570 over_limit``. The deck writes one
+item for each gate shape of the net and each metal level from the first at
+which the ratio reaches 200, so one net can give several lines.
+
+``make own-antenna-bad`` builds two small layouts from the kit's
+``sg13g2_inv_1``, whose input carries a Metal2 wire 0.3 um wide through
+Via1, and runs the check on each. It must fail the 800 um wire (ratio 993)
+and pass the 173 um wire (ratio 215) with its items listed. The unit tests
+of the report reader (``signoff/test_strict_antenna.py``, in ``make unit``)
+cover the ratios 232 and 215 and reports that it must refuse. So far the
+check has run on these test layouts only, not on a tile or top GDS.
+
 Clocking
 --------
 

@@ -19,9 +19,9 @@ OWN_CORNERS := slow fast
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 OWN_CHECKS := own-flat-timing own-clock-skew own-scan-shift own-xcheck own-floorplan own-pin-alignment own-tm2-spacing \
-  own-clock-slew
+  own-clock-slew own-antenna
 
-.PHONY: own-checks own-flat-summary own-bad-copies $(OWN_CHECKS)
+.PHONY: own-checks own-flat-summary own-bad-copies own-antenna-deck own-antenna-bad $(OWN_CHECKS)
 
 # Run every check, and fail at the end if any failed
 own-checks:
@@ -116,3 +116,52 @@ own-clock-slew:
 	  echo "clock_slew: FAIL the SDC above limits the clock-path slew, and no check measures it"; exit 1; \
 	fi; \
 	echo "clock_slew: pass no SDC sets set_max_transition -clock_path"
+
+# Strict antenna deck on the GDS of each level
+OWN_TOP_GDS ?= build/stub_finder/stub_finder.gds
+OWN_TILE_GDS ?= build/stub_tile/stub_tile.gds
+OWN_ANTENNA := $(OWN_REPORTS)/antenna
+OWN_ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+OWN_ANTENNA_LIMIT ?= 220
+OWN_ANTENNA_TIMEOUT ?= 5400
+OWN_ANTENNA_THREADS ?= 2
+OWN_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+OWN_CELL_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+# Make the strict copy of the kit's deck
+# A diode or driver then counts only from the metal that joins it, not from a higher one.
+own-antenna-deck:
+	@test -f $(OWN_ANTENNA_DECKS)/antenna.drc || { echo "strict_antenna: FAIL no kit deck $(OWN_ANTENNA_DECKS)/antenna.drc"; exit 1; }
+	@mkdir -p $(OWN_ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(OWN_ANTENNA_DECKS)'|" $(OWN_ANTENNA_DECKS)/antenna.drc > $(OWN_ANTENNA)/strict.drc
+
+# Judge each level, the tile first because the top takes over half an hour
+own-antenna: own-antenna-deck
+	@failed=0; \
+	for pair in stub_tile=$(OWN_TILE_GDS) stub_finder=$(OWN_TOP_GDS); do \
+	  level=$${pair%%=*}; \
+	  python3 signoff/strict_antenna.py run --level $$level --gds $${pair#*=} --deck $(OWN_ANTENNA)/strict.drc \
+	    --out $(OWN_ANTENNA)/$$level --limit $(OWN_ANTENNA_LIMIT) --timeout $(OWN_ANTENNA_TIMEOUT) \
+	    --threads $(OWN_ANTENNA_THREADS) || failed=1; \
+	done; \
+	exit $$failed
+
+# The check on an inverter whose input carries a long Metal2 wire, once over the limit and once inside it
+own-antenna-bad: own-antenna-deck
+	@test -n "$(OWN_KLAYOUT_PYTHON)" || { echo "antenna_bad: FAIL no Python with the klayout module (PYTHON_EXE)"; exit 1; }
+	@rm -rf $(OWN_ANTENNA)/bad; failed=0; \
+	$(OWN_KLAYOUT_PYTHON) signoff/antenna_layout.py --cells $(OWN_CELL_GDS) --length 800 \
+	  --out $(OWN_ANTENNA)/bad/over/antenna_bad.gds || exit 1; \
+	if python3 signoff/strict_antenna.py run --level antenna_bad --gds $(OWN_ANTENNA)/bad/over/antenna_bad.gds \
+	  --deck $(OWN_ANTENNA)/strict.drc --out $(OWN_ANTENNA)/bad/over --limit $(OWN_ANTENNA_LIMIT) \
+	  --threads $(OWN_ANTENNA_THREADS); then failed=1; fi; \
+	grep -q "^over_limit [1-9]" $(OWN_ANTENNA)/bad/over/strict_antenna.txt || failed=1; \
+	$(OWN_KLAYOUT_PYTHON) signoff/antenna_layout.py --cells $(OWN_CELL_GDS) --length 173 \
+	  --out $(OWN_ANTENNA)/bad/inside/antenna_bad.gds || exit 1; \
+	python3 signoff/strict_antenna.py run --level antenna_bad --gds $(OWN_ANTENNA)/bad/inside/antenna_bad.gds \
+	  --deck $(OWN_ANTENNA)/strict.drc --out $(OWN_ANTENNA)/bad/inside --limit $(OWN_ANTENNA_LIMIT) \
+	  --threads $(OWN_ANTENNA_THREADS) || failed=1; \
+	grep -q "^Ant.b .* within_limit$$" $(OWN_ANTENNA)/bad/inside/strict_antenna.txt || failed=1; \
+	if [ $$failed = 0 ]; then echo "antenna_bad: PASS the check fails the 800 um wire and passes and lists the 173 um wire"; \
+	else echo "antenna_bad: FAIL the check judged a test layout wrongly"; exit 1; fi
