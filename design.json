@@ -59,7 +59,7 @@
       "+case=review +ready_random=1",
       "+case=config +ready_random=1",
       "+case=tiles",
-      "+case=late_config,silent_lane"
+      "+case=late_config,silent_lane,early_config"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,7 +41,8 @@ Findings of the first review
        that its 8-bit lead never wraps and a silent lane never resyncs.
      - top bench ``+case=reset``, ``+case=review`` (silent lane, wrong
        number), ``+case=stall``, ``+case=silent_lane`` (300 crossings
-       without inner lane 0)
+       without inner lane 0), ``+case=early_config`` (a packet on inner
+       lane 0 before its first marker after reset)
    * - Fixed 32-word slice regions lost stubs of busy crossings (34 stubs in
        one slice, 222 words free).
      - serious

@@ -2646,11 +2646,135 @@ def top_silent_lane():
     write_top_case("silent_lane", stimulus, flat, segments, comments)
 
 
+EARLY_PAIR = (100, 110, 1000, 300)
+
+
+def early_config():
+    config = model.Config()
+    config.inner_walk = [20 * index for index in range(16)]
+    config.outer_walk = [EARLY_PAIR[3] + 20 * index for index in range(16)]
+    config.half_width = 20
+    config.window = 8
+    config.gate_enable = 0b0011
+    config.gate_low[0] = 500
+    config.gate_high[0] = 1500
+    config.gate_low[1] = -2048
+    config.gate_high[1] = -1000
+    config.offset = [3, -2, 5, -4]
+    return config
+
+
+def early_pair_crossing(rng, config, number):
+    """A light crossing with, in every region, a pair that matches only under the early packet."""
+    inner_column, outer_column, time, shift = EARLY_PAIR
+    plan = light_crossing(rng, config, number, tracks=(1, 3))
+    for region in range(model.REGIONS):
+        base = 256 * region
+        plan.words[region].append(model.hit_word(base + inner_column, time, 0, number))
+        plan.words[model.REGIONS + region].append(model.hit_word(base + outer_column, time + shift, 0, number))
+    return plan
+
+
+def pair_stub(word):
+    column = (word >> 28) & 0x3FF
+    return column & 0xFF == EARLY_PAIR[0] and (word >> 10) & 0xFFF == EARLY_PAIR[2]
+
+
+def early_first_crossing(stimulus, rng, lane_zero):
+    """Close crossing 15 on every lane, with inner lane 0 carrying its own words ahead of its first marker."""
+    plan = CrossingPlan(15)
+    for lane in range(1, model.LANES):
+        plan.words[lane] = [model.hit_word(region_column(rng, lane % 4), rng.randrange(2048), rng.randrange(64), 15)
+                            for _ in range(rng.randrange(1, 4))]
+    plan.words[0] = lane_zero
+    return place_plan(stimulus, plan, stimulus.end, len(lane_zero) + 4, rng)
+
+
+def top_early_config():
+    rng = random.Random(1313)
+    early = early_config()
+    packet = config_words(early)
+    ahead = [model.config_word(0x20, 31), model.reserved_word(3, 0x0ABCDE), model.hit_word(140, 1000, 0, 15)]
+    behind = [model.hit_word(150, 1010, 0, 15)]
+
+    # Check that the early packet would turn every test pair into a stub
+    inner_column, outer_column, time, shift = EARLY_PAIR
+    for region in range(model.REGIONS):
+        view = early.tile_view(region)
+        entry = model.Entry(0, inner_column, model.corrected_time(time, 0, view.inner_walk))
+        outer_time = model.corrected_time(time + shift, 0, view.outer_walk)
+        _, stubs = model.select_outer_hit(outer_column, outer_time, 0, [entry], view, view.offset[0])
+        assert len(stubs) == 1, "top_early_config: pair of region %d gives no stub under the early packet" % region
+
+    # Send the packet with stray words ahead of the first marker after reset
+    stimulus = start_stimulus()
+    early_first_crossing(stimulus, rng, ahead + packet + behind)
+    stimulus.idle(60)
+
+    # Run crossings on reset values, then on a packet that sets the window alone
+    current = model.Config()
+    for number in range(6):
+        plan = early_pair_crossing(rng, current, number)
+        writes = [(0x21, 40)] if number == 1 else []
+        plan.words[0] = [model.config_word(address, data) for address, data in writes] + plan.words[0]
+        send(stimulus, plan, rng, gap=90)
+        if writes:
+            current = current.copy()
+            for address, data in writes:
+                current.write(address, data)
+            stimulus.idle(400)
+    stimulus.idle(200)
+
+    # Reset in idle and send the packet again, this time behind hits of the skipped crossing
+    stimulus.reset(stimulus.end, 6)
+    stimulus.idle(6)
+    early_first_crossing(stimulus, rng, [model.hit_word(60 + step, 700, 0, 15) for step in range(3)] + packet)
+
+    # Send a packet in crossing 0, which must be taken and not dropped
+    current = model.Config()
+    for number in range(5):
+        plan = early_pair_crossing(rng, current, number)
+        writes = [(0x20, 4), (0x22, 0b0100), (0x28, 200), (0x29, 1800)] if number == 0 else []
+        plan.words[0] = [model.config_word(address, data) for address, data in writes] + plan.words[0]
+        send(stimulus, plan, rng, gap=90, start=stimulus.end if number == 0 else None)
+        if writes:
+            current = current.copy()
+            for address, data in writes:
+                current.write(address, data)
+            stimulus.idle(400)
+    stimulus.idle(300)
+
+    flat, segments = predict_case("early_config", stimulus)
+    assert segments == 2, segments
+    assert not any(pair_stub(word) for crossing in flat for word in crossing.stubs), "top_early_config: pair stub"
+    assert not any(crossing.fields()["config_dropped"] for crossing in flat)
+    starts = [index for index, crossing in enumerate(flat) if crossing.first_after_reset]
+    assert [flat[index].number & 0xF for index in starts] == [0, 0], starts
+    comments = [
+        "top_early_config: in both segments inner lane 0 sends a full configuration packet before its first",
+        "marker after reset, which must be ignored. The packet sets half-width %d, window %d, outer walk"
+        % (early.half_width, early.window),
+        "entries from %d, gates 0 and 1 with limits and offsets %s. In segment 0 a configuration word,"
+        % (early.outer_walk[0], list(early.offset)),
+        "a reserved word and a hit come before it and a hit after it. In segment 1 it follows three hits of",
+        "the skipped crossing. Every crossing carries a test pair in each region (inner column 256r+%d at"
+        % inner_column,
+        "fine time %d, outer column 256r+%d at %d) that gives a stub only under the early packet. Segment 0"
+        % (time, outer_column, time + shift),
+        "loads a window of 40 in crossing 1. Segment 1 sends a packet in crossing 0, a few cycles after the",
+        "first marker, which must apply from crossing 1 with no config-dropped flag.",
+    ]
+    print("top_early_config: %d stubs, none from the test pairs, no config-dropped flag"
+          % sum(len(crossing.stubs) for crossing in flat))
+    write_top_case("early_config", stimulus, flat, segments, comments)
+
+
 TILE_CASES = {"basic": tile_basic, "review": tile_review, "backpressure": tile_backpressure}
 TOP_CASES = {"workload": top_workload, "random": top_random, "alternating": top_alternating,
              "occupancy": top_occupancy, "config": top_config, "reset": top_reset,
              "review": top_review, "stall": top_stall, "tiles": top_tiles,
-             "late_config": top_late_config, "silent_lane": top_silent_lane}
+             "late_config": top_late_config, "silent_lane": top_silent_lane,
+             "early_config": top_early_config}
 
 
 def main():

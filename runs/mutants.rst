@@ -59,6 +59,47 @@ These mutants survived the earlier runs and are now caught.
    * - ``tile_link.sv:37``, ``u_east_link.out_position`` never reset
      - ``tile_basic``: a reset with hits, forward flags and slots on the feed
        pins, which must leave both links at 0.
+   * - ``config_decoder.sv:51``, ``lane_started`` set in every cycle that
+       holds no valid marker, in place of the first marker
+     - ``top_early_config``: after each reset, inner lane 0 sends a full
+       configuration packet before its first marker, and every crossing has
+       a test pair in each region that gives a stub only under that packet.
+       The mutant takes the packet, so the stubs of crossing 0 change, and
+       in the second segment the packet that follows the first marker is
+       dropped with the config-dropped flag.
+
+The decoder mutant was checked as follows. With ``top_early_config``
+added to the top bench run ``+case=late_config,silent_lane,early_config``,
+the top passes on the current RTL, and the mutant check still catches 30
+of 30 and 18 of 20:
+
+.. code-block:: console
+
+   $ signoff run signoff/stub_finder.toml --only lock,design,bench,mutants,coverage --out /var/cache/lanarkite-sf/s21/bench_top
+   PASS  bench        15 of 15 items passed, 112 s
+   PASS  mutants      2 of 2 items passed, 508 s
+   SIGNOFF PARTIAL stub_finder (not signed off): 5 passed; ...
+
+The mutant was then applied to a separate worktree of the checkout, and
+the benches were run there. Only the run that holds the new case fails:
+
+.. code-block:: console
+
+   $ signoff run signoff/stub_finder.toml --only design,bench --out /var/cache/lanarkite-sf/s21/mutant_bench
+   FAIL  bench        14 of 15 items passed, 25 s
+           fail run/case=late_config,silent_lane,early_config: BENCH FAIL crossing 323: header 80000700000f expected (mask ffffffffffff), 80000400000f received at 43657.7 ns
+
+Crossing 323 of that run is crossing 0 of ``top_early_config``, and its
+header gives 4 stubs where 7 are expected. The second segment was also run
+alone, from a copy of the case files cut at its reset, because the bench
+stops at the first failure. There the packet in crossing 0 is dropped
+(header bit 41 set) and crossing 0 has 5 stubs where 6 are expected:
+
+.. code-block:: console
+
+   BENCH FAIL crossing 0: header 80000600000f expected (mask ffffffffffff), 82000500000f received at 1281.2 ns
+
+The same cut case passes on the current RTL.
 
 Survivors with no test
 ----------------------
