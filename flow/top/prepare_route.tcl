@@ -52,6 +52,45 @@ foreach tile [$block getInsts] {
 }
 puts "prepare: $count antenna cells at the tile edges"
 
+# Protect the SRAM inputs
+# The SRAM's own wiring takes up to 82 of the ratio of 200 at an input, and check_antennas leaves it
+# out, so a route that joins the driver only through a higher metal can break the rule in the GDS
+# while the checker passes. Each input on a driven net gets a diode just outside the SRAM edge below
+# its pin. Inputs on tie nets are left out, about 2,350 of them, which would fill most of the row along
+# each SRAM edge. A tie cell drives at most eight loads within TIE_MAX_SPAN, and the stricter reading of
+# the GDS has found only driven inputs over the limit.
+set sram_count 0
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock] || ![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - [$master getHeight]}]
+    } else {
+      set y [$box yMax]
+    }
+    add_diode $block $master $net [expr {($x / $site) * $site}] $y diode_[incr count]
+    incr sram_count
+  }
+}
+puts "prepare: $sram_count antenna cells at the SRAM inputs"
+
 # Take the non-default rules off the clock nets
 # Global routing overflowed over the SRAM rows with the tree's rule on 432 clock nets, and then dropped
 # the rule one net at a time, each with a new round of 50 iterations.
