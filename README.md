@@ -66,7 +66,7 @@ requirement: one hit per tile per cycle at the specified 7.30 ns is
 | scan | 2 chains per tile, 12 at the top, 25 MHz | every chain of both routed netlists shifts (2 in the tile, 12 at the top) | own scan shift on tile R and top AG | a1b0f80 |
 | hand-off SPEF | gives sign-off's margins | top: setup and hold within 1.3 ps of sign-off's in both modes at three corners; tile: within 0.1 ps | `make -f flow/Makefile top-handoff-timing` on top AG; tile run R | a1b0f80; d5bf88a |
 | peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | 0319fbd |
-| configuration and lane faults | a packet applies from one crossing in every tile; a silent lane is marked missing, with no resync | bench runs `late_config` and `silent_lane` pass | top bench | 0319fbd |
+| configuration and lane faults | a packet applies from one crossing in every tile; a silent lane is marked missing, with no resync; words before the first marker after reset are ignored | bench cases `late_config`, `silent_lane` and `early_config` pass | top bench | 175163e |
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | d5bf88a |
 | tile cells | about 30,000 planned | 22,138 with buffers and ties, against the sign-off bar of 45,000 | tile sign-off, size | d5bf88a |
 | readout bus | exactly 4 cycles | 4: the top bench compares `readout_out` in every cycle after reset with `readout_in` four cycles earlier | top bench | 0319fbd |
@@ -84,7 +84,8 @@ Closed:
   (`make model`), which pass;
 - the RTL of both levels: a configuration packet applies from one crossing
   in every tile, and a lane that falls silent costs only its own data
-  (bench runs `late_config` and `silent_lane`);
+  (bench cases `late_config` and `silent_lane`), and words before a lane's
+  first marker after reset are ignored (`early_config`);
 - both self-checking benches against the reference model's cases, with the
   mutant bars and 90% line and branch coverage at both levels, in CI;
 - the tile: `SIGNOFF PASS` on run R, in both modes with `scan_en` timed;
@@ -194,13 +195,14 @@ in `$PDK_ROOT`. The Murphi models need `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: the unit tests of the model, of the tile's antenna view and of the SRAM antenna procs, both benches with mutants, the tile flow through placement with its setup gate, early sign-off of both levels, and the floorplan check |
+| `make test` | the test command of CI: the unit tests of the model, of the tile's antenna view, of the SRAM antenna procs and of the strict antenna check's report reader, both benches with mutants, the tile flow through placement with its setup gate, early sign-off of both levels, and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
 | `make -j2 proof` | the proof of the registered lane start decision against the RTL before it, and its mutant (outside CI, about 40 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile`, `make top` | the physical flow of each level |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC (`doc/integration.rst`) |
-| `make own-checks` | the project's own sign-off scripts on the latest runs |
+| `make own-checks` | the project's own sign-off scripts on the latest runs, the strict antenna deck on both GDS files among them (over half an hour) |
+| `make own-antenna-bad` | runs the strict antenna check on two small inverter layouts and expects it to fail the one over 220 |
 | `make -f flow/Makefile top-handoff-timing` | times the top's hand-off netlist and per-corner SPEF in both modes with OpenSTA (a report in `build/stub_finder/reports/`, not a check) |
 | `make own-flat-summary` | writes `runs/flat_timing.txt` from the flat timing logs of `make own-checks` |
 | `make signoff` | rebuilds every level (the tile and the top side by side, `make -j2`), runs `signoff` on each and the project's own checks |
