@@ -524,3 +524,17 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (sign-off DRC)
      - 733,905 (sign-off)
      - ``stub_finder_route.rst``
+   * - run AH: run AG's flow with a diode beside every driven SRAM input,
+       built from an empty folder
+     - ``stub_finder``
+     - 4831160 (layout), 4781eb7 (sign-off)
+     - GDS, views and full sign-off (``SIGNOFF FAIL``: port-register skew
+       0.511 ns against 0.5; open: the throughput goal); own checks: flat
+       timing passes, clock spread 1.210 ns; strict antenna deck clean
+     - +0.065 (sign-off)
+     - 0 (sign-off)
+     - +0.042 (sign-off, fast corner)
+     - 0 (``11_2_reroute``)
+     - 0 (sign-off DRC)
+     - 735,302 (sign-off)
+     - ``stub_finder_route.rst``

@@ -12,7 +12,7 @@ hardened tile (`stub_tile`) and ten SRAM macros.
 
 ![routed top](runs/stub_finder_routed.png)
 
-The picture shows the routed top of run AG: the ten SRAMs in two rows of
+The picture shows the routed top of run AH: the ten SRAMs in two rows of
 five columns, the top's logic in the bands between them and above the
 tiles, and the four tiles along the south edge with 20.16 um channels
 between them. It is drawn by `flow/common/image.py` from the final DEF.
@@ -20,32 +20,36 @@ between them. It is drawn by `flow/common/image.py` from the final DEF.
 ## Status
 
 The tile is **signed off**: `signoff` on tile run R ends in
-`SIGNOFF PASS stub_tile`, with `scan_en` timed in the shift mode; it was
-rebuilt from an empty folder at commit `0a336b4` with run R's final DEF
+`SIGNOFF PASS stub_tile`, with `scan_en` timed in the shift mode. It was
+rebuilt from an empty folder at commit `4831160` with run R's final DEF
 byte for byte and passed again (`runs/stub_tile_route.rst`,
 `runs/stub_finder_route.rst`).
 
-The top of the current RTL has a final layout, GDS, hand-off views and a
-full sign-off: run AG, built from an empty folder at commit `0a336b4` and
-signed off at commit `a1b0f80` (`runs/stub_finder_route.rst`, 'Run AG
-rebuilt from an empty folder'). `signoff` ends in
-`SIGNOFF OPEN stub_finder`: every check passes, in both modes with `scan_en`
-timed, but for the throughput goal below.
+The top of the current RTL has a final layout, GDS and hand-off views from
+run AH, built from an empty folder at commit `4831160` with an antenna diode
+beside every driven SRAM input (`runs/stub_finder_route.rst`, 'Run AH').
+Its full sign-off (`signoff run signoff/stub_finder.toml --record`, tree at
+commit `4781eb7`) ends in
+`SIGNOFF FAIL stub_finder (not signed off): 28 passed; failed: clocks; open: goals`,
+so the top is **not signed off**:
 
-The project's own checks on run AG fail twice, so the top is **not signed
-off** at the specification's targets:
+- sign-off's port-register skew reads 0.511 ns against 0.5 at the slow
+  corner, on `start_number[1]`, whose clock arrives at 4.263 ns against a
+  mean of 3.752 ns over the 333 port registers. The closing ECO's
+  useful-skew chain of four buffers puts that clock late, and no step
+  holds it to the port skew limit. Every other check passes, in both modes
+  with `scan_en` timed;
+- the project's clock skew check reads a spread of 1.210 ns over all
+  20,994 clock pins at the slow corner against the specification's 0.6 ns
+  (0.603 ns at the fast corner). Two SRAMs are clocked about 0.5 ns before
+  the other eight, and the top's registers span 0.709 ns. In the shift mode
+  at the slow corner the reset paths from the top into `u_tile3` read a
+  skew of -0.604 ns against 0.6.
 
-- flat timing across the hierarchy reads -0.003 ns of setup at the slow
-  corner in the functional mode, on the lane input `lane_outer_data[120]`
-  (every one of the 39 tile-boundary groups passes); the top's own view
-  reads +0.199 ns on the same path, because the input budget is counted
-  from the mean register clock arrival, which the tiles' registers move
-  later in the flat reading;
-- the clock spread over all 20,994 clock pins is 1.213 ns at the slow
-  corner against the specification's 0.6 ns (0.579 ns at the fast corner):
-  two SRAMs (`u_stub_ram1`, `u_outer_ram0`) are clocked 0.5 ns before the
-  other eight, and the top's registers span 0.720 ns. Every path-based
-  skew group, tile to tile included, stays within 0.533 ns.
+Flat timing across the hierarchy passes in both modes at both corners
+(worst setup +0.065 ns, worst hold +0.042 ns). The stricter copy of the
+kit's antenna deck (`make own-antenna`) finds no gate over the 220 that may
+stand in either GDS. Six gates of the top read between 200 and 216.3.
 
 The throughput goal's locked limit (548.0 Mhits/s) misstates the
 requirement: one hit per tile per cycle at the specified 7.30 ns is
@@ -57,11 +61,12 @@ requirement: one hit per tile per cycle at the specified 7.30 ns is
 | tile setup, slow corner, 5% OCV, 0.22 ns uncertainty | worst slack >= 0 | +0.029 ns | tile run R, sign-off | d5bf88a, again at 0a336b4 |
 | tile hold, every corner | >= 0 | +0.061 ns (fast corner, both modes) | tile run R, sign-off | d5bf88a, again at 0a336b4 |
 | tile shift mode with `scan_en` timed | setup and hold >= 0 | setup +22.916 ns (the `scan_en` tree, 5.80 ns to its farthest pin), hold +0.061 ns; `scan_en` hold +0.529 ns | tile run R, sign-off and OpenSTA with the hand-off SPEF | d5bf88a |
-| top setup, slow corner, 5% OCV | worst slack >= 0 | +0.012 ns (functional); +21.394 ns (shift) | top run AG, sign-off | a1b0f80 |
-| top hold, every corner | >= 0 | +0.003 ns (fast corner, both modes) | top run AG, sign-off | a1b0f80 |
-| top shift mode with `scan_en` timed | setup and hold >= 0 | `scan_en` paths: setup +21.395 ns (slow), hold +0.482 ns (fast); the top's `scan_en` tree takes 7.10 ns to its farthest pin (slow) | top run AG, sign-off and OpenSTA with the hand-off SPEF | a1b0f80 |
-| flat timing, tile-to-tile paths included | >= 0 | **not met**: setup -0.003 ns (functional, slow), hold +0.003 ns; all 39 boundary groups pass | own checks on tile R and top AG | a1b0f80 |
-| skew, tile-to-tile paths included | <= 0.6 ns | **not met**: 1.213 ns over all clock pins (slow), 0.579 ns (fast); path groups within 0.533 ns | own checks on tile R and top AG | a1b0f80 |
+| top setup, slow corner, 5% OCV | worst slack >= 0 | +0.065 ns (functional); the shift mode's figures of run AH were not read out of its report (run AG: +21.394 ns) | top run AH, sign-off | 4781eb7 |
+| top hold, every corner | >= 0 | +0.042 ns (fast corner, functional) | top run AH, sign-off | 4781eb7 |
+| top shift mode with `scan_en` timed | setup and hold >= 0 | `scan_en` paths: setup +21.395 ns (slow), hold +0.482 ns (fast); the top's `scan_en` tree takes 7.10 ns to its farthest pin (slow); run AH's sign-off passes its timing checks in this mode, figures not read | top run AG, sign-off and OpenSTA with the hand-off SPEF | a1b0f80 |
+| flat timing, tile-to-tile paths included | >= 0 | met: setup +0.065 ns (functional, slow), hold +0.042 ns (fast), shift mode +17.790 / +0.042 ns; all 39 boundary groups pass | own checks on tile R and top AH | 4781eb7 |
+| skew, tile-to-tile paths included | <= 0.6 ns | **not met**: 1.210 ns over all clock pins (slow), 0.603 ns (fast); reset paths into `u_tile3` -0.604 ns (shift, slow) | own checks on tile R and top AH | 4781eb7 |
+| port-register clock skew | <= 0.5 ns | **not met**: 0.511 ns at `start_number[1]` (slow, functional) | top run AH, sign-off | 4781eb7 |
 | clock-pin slew | 150 ps (typical corner) | 101.4 ps | top run AG, sign-off | a1b0f80 |
 | scan | 2 chains per tile, 12 at the top, 25 MHz | every chain of both routed netlists shifts (2 in the tile, 12 at the top) | own scan shift on tile R and top AG | a1b0f80 |
 | hand-off SPEF | gives sign-off's margins | top: setup and hold within 1.3 ps of sign-off's in both modes at three corners; tile: within 0.1 ps | `make -f flow/Makefile top-handoff-timing` on top AG; tile run R | a1b0f80; d5bf88a |
@@ -72,7 +77,7 @@ requirement: one hit per tile per cycle at the specified 7.30 ns is
 | readout bus | exactly 4 cycles | 4: the top bench compares `readout_out` in every cycle after reset with `readout_in` four cycles earlier | top bench | 0319fbd |
 | tile utilization | 50% | 53.1% placed | own floorplan check on tile R | a1b0f80 |
 | static IR drop | 1% tile, 2% top | tile 0.10%, top 0.061% | tile run R, top run AG, sign-off | d5bf88a; a1b0f80 |
-| DRC, LVS, antennas | clean, ratio <= 200 | clean in all three at both levels | tile run R, top run AG, sign-off | d5bf88a; a1b0f80 |
+| DRC, LVS, antennas | clean, ratio <= 200 | sign-off's DRC, LVS and antenna checks pass at both levels; the strict antenna deck finds no gate over 220 (tile none over 200, top six gates from 200.3 to 216.3) | tile run R, top run AH, sign-off and `make own-antenna` | d5bf88a; 4781eb7 |
 
 ## Closed and open
 
@@ -89,17 +94,23 @@ Closed:
 - both self-checking benches against the reference model's cases, with the
   mutant bars and 90% line and branch coverage at both levels, in CI;
 - the tile: `SIGNOFF PASS` on run R, in both modes with `scan_en` timed;
-- the top's layout of the current RTL (run AG): final database, GDS, LEF,
+- the top's layout of the current RTL (run AH): final database, GDS, LEF,
   Liberty at three corners, netlist, SDC and hand-off SPEF, and `signoff`
-  with every check passed but the throughput goal, in both modes with
-  `scan_en` timed as a tester input (10 ns after the clock edge at most,
-  0 ns at least; the integration notes give the settling time);
+  with every check passed but the port-register skew and the throughput
+  goal, in both modes with `scan_en` timed as a tester input (10 ns after
+  the clock edge at most, 0 ns at least; the integration notes give the
+  settling time);
+- flat timing across the hierarchy on run AH, in both modes at both
+  corners;
+- the strict antenna deck on both GDS files of run AH (no gate over 220);
 - the hand-off SPEF of both levels: one file per corner, scaled as the flow
   and sign-off scale the extraction (`build/LEVEL/handoff/`); timed with
-  these files, the top gives sign-off's setup and hold to 1.3 ps and the
-  tile to 0.1 ps;
-- the project's own scan shift, four-state, floorplan, pin alignment,
-  TopMetal2 spacing and clock-slew checks on run AG;
+  these files, run AG's top gave sign-off's setup and hold to 1.3 ps and the
+  tile to 0.1 ps (`make -f flow/Makefile top-handoff-timing` was not run on
+  run AH);
+- the project's own four-state, floorplan, pin alignment, TopMetal2
+  spacing and clock-slew checks on run AH (scan shift on run AG; on run AH
+  it was still running at this record);
 - the registered lane start decision, proven equivalent to the RTL that
   decoded the start from the registered lane words (with the same carry of a
   silent lane) by `make proof` (`tb/formal/start_decision.py`) on the
@@ -110,16 +121,19 @@ Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
   measured, 547.95 possible at the specified period, 548.0 locked);
-- flat timing on run AG: -0.003 ns of setup at the slow corner, on the lane
-  input path `lane_outer_data[120]` to `outer_data[120]`, whose two
-  `sg13g2_buf_2` repeaters drive 0.32 and 0.34 pF;
-- the clock spread on run AG: 1.213 ns over all clock pins at the slow
-  corner against 0.6 ns. The tree stage already left `u_stub_ram1` and
-  `u_outer_ram0` 0.45 ns before the register median (a probe on `9_cts`);
-  the clock balance step treats clock gates and tiles only, and no step of
-  the flow aims at the spread over all clock pins. No ECO for either miss
-  was made in this pass (`runs/stub_finder_route.rst`).
+- sign-off's port-register skew on run AH: 0.511 ns against 0.5 at
+  `start_number[1]`, which the closing ECO's useful-skew chain clocks late;
+- the clock spread on run AH: 1.210 ns over all clock pins at the slow
+  corner against 0.6 ns (0.603 ns fast), and -0.604 ns on the reset paths
+  into `u_tile3` in the shift mode. Two SRAMs are clocked about 0.5 ns
+  before the other eight, the clock balance step treats clock gates and
+  tiles only, and no step of the flow aims at the spread over all clock
+  pins (`runs/stub_finder_route.rst`).
 
+Run AG (commit `0a336b4`, signed off at `a1b0f80` with
+`SIGNOFF OPEN stub_finder`) is the last top whose sign-off passed every
+check but the throughput goal. Its GDS broke the antenna rule at three SRAM
+address inputs under the strict deck (232, 227 and 227), which run AH mends.
 Run AC (commit `1c39790`, the RTL before commit `0319fbd`) is the last
 earlier top with a full sign-off; it is described in `runs/`.
 
@@ -153,11 +167,9 @@ Known weaknesses that no check has failed yet:
   to AC read setup -0.043 ns at the slow corner and hold down to -0.013 ns
   at the fast corner; run AG was not timed with it, and the margins hold only
   for the views that sign-off uses;
-- a probe with a stricter copy of the kit's antenna deck (made by hand, not
-  part of the project or of sign-off) read up to 229.5 at an SRAM input in
-  run AC's GDS, over the 220 that may stand under such a deck, because
-  OpenROAD's checker reads the SRAMs' gate areas but not their own wiring
-  (`runs/stub_finder_route.rst`, 'Run AD'); the probe was not run on run AG;
+- SRAM inputs on tie nets get no diode at route preparation; the strict
+  antenna deck found none of them over 200 in run AH, and the top's six
+  gates between 200 and 216.3 were not traced to their nets;
 - the checker sees the tile's antenna values only in the closing ECO: the
   routes before it protect the tile's inputs by a diode beside each pin,
   which the router may join through a higher metal;
