@@ -61,15 +61,15 @@ requirement: one hit per tile per cycle at the specified 7.30 ns is
 | tile setup, slow corner, 5% OCV, 0.22 ns uncertainty | worst slack >= 0 | +0.029 ns | tile run R, sign-off | d5bf88a, again at 0a336b4 |
 | tile hold, every corner | >= 0 | +0.061 ns (fast corner, both modes) | tile run R, sign-off | d5bf88a, again at 0a336b4 |
 | tile shift mode with `scan_en` timed | setup and hold >= 0 | setup +22.916 ns (the `scan_en` tree, 5.80 ns to its farthest pin), hold +0.061 ns; `scan_en` hold +0.529 ns | tile run R, sign-off and OpenSTA with the hand-off SPEF | d5bf88a |
-| top setup, slow corner, 5% OCV | worst slack >= 0 | +0.065 ns (functional); the shift mode's figures of run AH were not read out of its report (run AG: +21.394 ns) | top run AH, sign-off | 4781eb7 |
+| top setup, slow corner, 5% OCV | worst slack >= 0 | +0.065 ns (functional, sign-off); +20.768 ns (shift, OpenSTA with the hand-off SPEF) | top run AH, sign-off and `top-handoff-timing` | 4781eb7 |
 | top hold, every corner | >= 0 | +0.042 ns (fast corner, functional) | top run AH, sign-off | 4781eb7 |
-| top shift mode with `scan_en` timed | setup and hold >= 0 | `scan_en` paths: setup +21.395 ns (slow), hold +0.482 ns (fast); the top's `scan_en` tree takes 7.10 ns to its farthest pin (slow); run AH's sign-off passes its timing checks in this mode, figures not read | top run AG, sign-off and OpenSTA with the hand-off SPEF | a1b0f80 |
+| top shift mode with `scan_en` timed | setup and hold >= 0 | `scan_en` paths: setup +20.768 ns (slow), hold +0.300 ns (fast); sign-off's timing checks pass in this mode | top run AH, sign-off and OpenSTA with the hand-off SPEF | 4781eb7 |
 | flat timing, tile-to-tile paths included | >= 0 | met: setup +0.065 ns (functional, slow), hold +0.042 ns (fast), shift mode +17.790 / +0.042 ns; all 39 boundary groups pass | own checks on tile R and top AH | 4781eb7 |
 | skew, tile-to-tile paths included | <= 0.6 ns | **not met**: 1.210 ns over all clock pins (slow), 0.603 ns (fast); reset paths into `u_tile3` -0.604 ns (shift, slow) | own checks on tile R and top AH | 4781eb7 |
 | port-register clock skew | <= 0.5 ns | **not met**: 0.511 ns at `start_number[1]` (slow, functional) | top run AH, sign-off | 4781eb7 |
 | clock-pin slew | 150 ps (typical corner) | 101.4 ps | top run AG, sign-off | a1b0f80 |
-| scan | 2 chains per tile, 12 at the top, 25 MHz | every chain of both routed netlists shifts (2 in the tile, 12 at the top) | own scan shift on tile R and top AG | a1b0f80 |
-| hand-off SPEF | gives sign-off's margins | top: setup and hold within 1.3 ps of sign-off's in both modes at three corners; tile: within 0.1 ps | `make -f flow/Makefile top-handoff-timing` on top AG; tile run R | a1b0f80; d5bf88a |
+| scan | 2 chains per tile, 12 at the top, 25 MHz | every chain of both routed netlists shifts (2 in the tile, 12 at the top) | own scan shift on tile R and top AH | 4781eb7 |
+| hand-off SPEF | gives sign-off's margins | top: functional setup (slow) and hold (fast) equal sign-off's to 0.1 ps; the other corners and modes were not compared on run AH (run AG: within 1.3 ps); tile: within 0.1 ps | `make -f flow/Makefile top-handoff-timing` on top AH; tile run R | 4781eb7; d5bf88a |
 | peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | 0319fbd |
 | configuration and lane faults | a packet applies from one crossing in every tile; a silent lane is marked missing, with no resync; words before the first marker after reset are ignored | bench cases `late_config`, `silent_lane` and `early_config` pass | top bench | 175163e |
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | d5bf88a |
@@ -105,12 +105,11 @@ Closed:
 - the strict antenna deck on both GDS files of run AH (no gate over 220);
 - the hand-off SPEF of both levels: one file per corner, scaled as the flow
   and sign-off scale the extraction (`build/LEVEL/handoff/`); timed with
-  these files, run AG's top gave sign-off's setup and hold to 1.3 ps and the
-  tile to 0.1 ps (`make -f flow/Makefile top-handoff-timing` was not run on
-  run AH);
-- the project's own four-state, floorplan, pin alignment, TopMetal2
-  spacing and clock-slew checks on run AH (scan shift on run AG; on run AH
-  it was still running at this record);
+  these files, run AH's top gives sign-off's functional setup and hold to
+  0.1 ps (the other corners were compared on run AG only, within 1.3 ps)
+  and the tile to 0.1 ps;
+- the project's own scan shift, four-state, floorplan, pin alignment,
+  TopMetal2 spacing and clock-slew checks on run AH;
 - the registered lane start decision, proven equivalent to the RTL that
   decoded the start from the registered lane words (with the same carry of a
   silent lane) by `make proof` (`tb/formal/start_decision.py`) on the
