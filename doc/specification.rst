@@ -777,8 +777,7 @@ which the ratio reaches 200, so one net can give several lines.
 Via1, and runs the check on each. It must fail the 800 um wire (ratio 993)
 and pass the 173 um wire (ratio 215) with its items listed. The unit tests
 of the report reader (``signoff/test_strict_antenna.py``, in ``make unit``)
-cover the ratios 232 and 215 and reports that it must refuse. So far the
-check has run on these test layouts only, not on a tile or top GDS.
+cover the ratios 232 and 215 and reports that it must refuse.
 
 Clocking
 --------

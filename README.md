@@ -192,8 +192,9 @@ Known weaknesses that no check has failed yet:
   floating point, so the tile row is 225 rows for a tile of 224; the spare
   row above the tiles holds channel cells.
 
-`signoff/pending` lists each open item of sign-off with its figure; the
-misses of the project's own checks are listed above. `runs/runs.rst` has the
+`signoff/pending` lists each open item of sign-off under its
+`NAME:CHECK:ITEM` key and each miss of the project's own checks under a key
+without a colon, with its figure and cause. `runs/runs.rst` has the
 table of runs and links to their records.
 
 ## Using the repository
