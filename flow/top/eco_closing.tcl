@@ -4,6 +4,13 @@
 # on extracted wires, legalizes the new and changed cells alone, and routes the design again in the same
 # session, with the common route stage (flow/common/detail_route.tcl) and its antenna repair.
 #
+# The clock edits are held to the window of the clock skew checks (eco_skew_limits below): sign-off's
+# bound on the port registers around their mean, and the specification's spread over all clock pins. The
+# stage judges the top's clock pins against that window before and after its edits and on its final
+# route, and stops when the final route lies outside it. The clock balance of the tree stage and of the
+# earlier ECOs (flow/top/clock_balance.tcl) does not look at that window; this stage is the one that
+# holds it.
+#
 # With ECO_REROUTE_ALL at 0 the stage takes the wires off only the nets whose pins or cells changed and
 # keeps the rest. That does not serve with this tool version, as run on route Q's database: the detailed
 # router read the kept wires of 87 untouched nets as diagonal (DRT-1010, at points where a wire turns into
@@ -223,8 +230,13 @@ proc eco_buffer_pins {pins cell name} {
 # -0.551 ns on start_number[0], [3] and [1]. The registers' clock pins arrive at 3.67 ns (mean of early
 # and late, slow corner), against 3.48 to 4.10 ns over all the top's clock pins; their outputs reach the
 # lane writers with 1.00 ns of setup to spare and their inputs hold by 0.34 to 0.42 ns at the fast corner
-# (run U, a session of its own). A chain of ECO_LATE_CLOCK_STAGES buffers ahead of their clock pins,
-# about 0.1 ns each at the slow corner, delays them by about 0.4 ns, within the spread of the others.
+# (run U, a session of its own). Each register gets a chain of up to ECO_LATE_CLOCK_STAGES buffers ahead
+# of its clock pin, about 0.1 ns each at the slow corner. These registers are on port paths, so the chain
+# stops before its register's clock would pass the window of the clock skew checks (eco_skew_limits), less
+# ECO_LATE_CLOCK_GUARD for the wires that the new nets do not have yet: the next buffer goes in only where
+# the last one's delay (ECO_LATE_CLOCK_STEP for the first) still fits at every corner. Run AH's chains of
+# four, without that stop, took start_number[1] to 4.263 ns at the slow corner, 0.511 ns after sign-off's
+# mean of 3.752 ns over the port registers (at most 0.5).
 proc eco_late_clock {prefixes stages cell} {
   set pins {}
   # The names also begin the tie cells that synthesis gave the registers, which have no clock pin
@@ -237,16 +249,41 @@ proc eco_late_clock {prefixes stages cell} {
   if {[llength $pins] != [llength $prefixes]} {
     error "eco: [llength $pins] registers found for the [llength $prefixes] late clock prefixes"
   }
+  set limits [eco_skew_limits $::env(ECO_LATE_CLOCK_GUARD)]
+  set index 0
   foreach pin $pins {
-    puts "eco: late clock [[$pin getInst] getName] [eco_clock_arrival [[$pin getInst] getName]/CLK]"
-  }
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    foreach pin [eco_buffer_pins $pins $cell eco_late_clock_$stage] {
-      eco_mark_clock $pin
+    set name [[$pin getInst] getName]
+    set sta_pin [eco_sta_pin $name/CLK]
+    set arrival [dict create]
+    set step [dict create]
+    foreach corner $::env(CORNERS) {
+      dict set arrival $corner [eco_skew_arrival $sta_pin $corner]
+      dict set step $corner $::env(ECO_LATE_CLOCK_STEP)
     }
-  }
-  foreach pin $pins {
-    puts "eco: late clock [[$pin getInst] getName] now [eco_clock_arrival [[$pin getInst] getName]/CLK] (new nets without wires)"
+    puts "eco: late clock $name [eco_clock_arrival $name/CLK]"
+    set added 0
+    while {$added < $stages} {
+      set fits 1
+      foreach corner $::env(CORNERS) {
+        if {[dict get $arrival $corner] + [dict get $step $corner] > [dict get $limits $corner]} {
+          set fits 0
+        }
+      }
+      if {!$fits} {
+        break
+      }
+      eco_mark_clock [lindex [eco_buffer_pins [list $pin] $cell eco_late_clock_${index}_$added] 0]
+      incr added
+      foreach corner $::env(CORNERS) {
+        set now [eco_skew_arrival $sta_pin $corner]
+        dict set step $corner [expr {$now - [dict get $arrival $corner]}]
+        dict set arrival $corner $now
+      }
+    }
+    puts [format "eco: late clock %s: %d of %d buffers, now %s (new nets without wires); %s" $name $added $stages \
+      [eco_clock_arrival $name/CLK] [join [lmap corner $::env(CORNERS) \
+        {format "%s %.3f ns against %.3f" $corner [dict get $arrival $corner] [dict get $limits $corner]}] ", "]]
+    incr index
   }
 }
 
@@ -460,11 +497,301 @@ proc eco_delay_tiles {tiles cell} {
   }
 }
 
+# The window of the clock skew checks
+# Sign-off's clocks check holds every register on a port path within ECO_SKEW_PORT_LIMIT (0.5 ns) of the
+# mean clock arrival over the port registers, at every corner and in every mode; the specification's
+# clock tree section holds the spread over all clock pins of the hierarchy, tiles' and SRAMs' included,
+# to ECO_SKEW_SPREAD_LIMIT (0.6 ns, signoff/clock_skew.tcl). The steps of this stage that move a clock
+# measure against that window on the top's own clock pins, registers and SRAMs (a superset of the port
+# registers, whose mean run AH read within 0.1 ps of sign-off's); the tiles' registers lie inside their
+# abstracts and are not seen here. An arrival is the mean of the early and the late arrival of the rising
+# edge at one corner, as the project's clock skew check takes it (ns).
+proc eco_skew_arrival {pin corner} {
+  # Bring the timing up to date after an edit
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set tag [$path tag]
+      if {[lindex $tag 1] eq $corner && [string match "*(clock prop)*" $tag]} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
+}
+
+# The top's clock pins at one corner, with their level (top or sram) and arrival
+proc eco_skew_pins {corner} {
+  sta::worst_slack_cmd max
+  set result [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} {
+      continue
+    }
+    set master [[$db_pin getInst] getMaster]
+    if {[$master getName] eq "stub_tile"} {
+      continue
+    }
+    set arrival [eco_skew_arrival $pin $corner]
+    if {$arrival eq ""} {
+      error "eco: [get_full_name $pin] has no clock arrival at the $corner corner"
+    }
+    dict set result [get_full_name $pin] [list [expr {[$master isBlock] ? "sram" : "top"}] $arrival]
+  }
+  # The top has about 5,500 clock pins
+  if {[dict size $result] < 1000} {
+    error "eco: only [dict size $result] clock pins of the top have an arrival at the $corner corner"
+  }
+  return $result
+}
+
+# Mean, earliest and latest arrival over the top's clock pins at one corner
+proc eco_skew_window {corner} {
+  set all {}
+  dict for {name entry} [eco_skew_pins $corner] {
+    lappend all [lindex $entry 1]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [tcl::mathfunc::min {*}$all] \
+    [tcl::mathfunc::max {*}$all]]
+}
+
+# The latest arrival that a clock pin may take at each corner, less a guard: within the port limit of the
+# mean and within the spread limit of the earliest pin
+proc eco_skew_limits {guard} {
+  set limits [dict create]
+  foreach corner $::env(CORNERS) {
+    lassign [eco_skew_window $corner] mean early late
+    dict set limits $corner [expr {min($mean + $::env(ECO_SKEW_PORT_LIMIT), $early + $::env(ECO_SKEW_SPREAD_LIMIT)) - $guard}]
+    puts [format "eco: %s corner: clock pins of the top from %.3f to %.3f ns, mean %.3f ns; a moved clock stays under %.3f ns" \
+      $corner $early $late $mean [dict get $limits $corner]]
+  }
+  return $limits
+}
+
+# Report the top's clock arrivals at each corner and judge them against the window less its guards:
+# every clock pin within ECO_SKEW_PORT_LIMIT less ECO_SKEW_PORT_GUARD of the mean, and a spread within
+# ECO_SKEW_SPREAD_LIMIT less ECO_SKEW_SPREAD_GUARD. The guards leave room for the tiles' registers. Returns
+# the misses.
+proc eco_skew_judge {tag} {
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    set pins [eco_skew_pins $corner]
+    set all {}
+    set by_level [dict create]
+    dict for {name entry} $pins {
+      lassign $entry level arrival
+      lappend all $arrival
+      dict lappend by_level $level $arrival
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+    dict for {level times} $by_level {
+      puts [format "eco: skew %s %s %-4s %5d clock pins, arrival %.3f to %.3f ns" $tag $corner $level [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
+      puts [format "eco: skew %s %s %s/clk at %.3f ns" $tag $corner $tile [eco_skew_arrival [get_pins $tile/clk] $corner]]
+    }
+    set bound [expr {$::env(ECO_SKEW_PORT_LIMIT) - $::env(ECO_SKEW_PORT_GUARD)}]
+    set worst ""
+    set worst_deviation 0
+    set over 0
+    dict for {name entry} $pins {
+      set deviation [expr {abs([lindex $entry 1] - $mean)}]
+      if {$deviation > $worst_deviation} {
+        set worst_deviation $deviation
+        set worst $name
+      }
+      if {$deviation > $bound} {
+        incr over
+      }
+    }
+    puts [format "eco: skew %s %s mean %.3f ns, spread %.3f ns, worst deviation %.3f ns at %s, %d pins over %.3f ns" \
+      $tag $corner $mean $spread $worst_deviation $worst $over $bound]
+    if {$over} {
+      lappend misses "$corner: $over clock pins more than $bound ns from the mean"
+    }
+    if {$spread > $::env(ECO_SKEW_SPREAD_LIMIT) - $::env(ECO_SKEW_SPREAD_GUARD)} {
+      lappend misses [format "%s: spread %.3f ns" $corner $spread]
+    }
+  }
+  return $misses
+}
+
+# Resize clock buffers (ECO_CLOCK_RESIZE: pairs of a cell and the master that it gets)
+proc eco_clock_resize {pairs} {
+  set block [ord::get_db_block]
+  foreach {name cell} $pairs {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name to resize"
+    }
+    puts "eco: $name [[$inst getMaster] getName] -> $cell"
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $cell
+  }
+}
+
+# One more buffer ahead of the clock pin of each clock gate named
+proc eco_gate_delay {gates cell} {
+  set index 0
+  foreach name $gates {
+    set pin [eco_sta_pin $name/CLK]
+    set db_pin [sta::sta_to_db_pin $pin]
+    puts "eco: clock gate $name [eco_clock_arrival $name/CLK]"
+    lassign [$db_pin getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_gate_delay_$index -net_name eco_gate_delay_net_$index
+    eco_mark_clock $db_pin
+    puts "eco: clock gate $name now [eco_clock_arrival $name/CLK] (new nets without wires)"
+    incr index
+  }
+}
+
+# Bring the early SRAMs' clocks up to the others
+# The tree builder puts the SRAMs on leaves of their own, and the clock balance of the tree stage balances
+# clock gates and tiles only. Each SRAM whose clock pins arrive more than ECO_SRAM_CLOCK_BELOW under the
+# mean of the top's clock pins (slow corner) gets a chain of ECO_SRAM_CLOCK_CELL ahead of both its clock
+# pins, one at a time, until it reaches that bound; more than ECO_SRAM_CLOCK_MOST stops the stage. The
+# repairs below then give the SRAM's inputs their hold cells.
+proc eco_sram_clocks {below cell most} {
+  set block [ord::get_db_block]
+  lassign [eco_skew_window slow] mean
+  set floor [expr {$mean - $below}]
+  puts [format "eco: SRAM clock pins under %.3f ns (slow corner) get a chain" $floor]
+  set index 0
+  foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock] || ![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+      continue
+    }
+    set clock_pins {}
+    foreach iterm [$sram getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend clock_pins $iterm
+      }
+    }
+    if {![llength $clock_pins]} {
+      error "eco: [$sram getName] has no clock pin on a clock net"
+    }
+    if {[llength [lsort -unique [lmap pin $clock_pins {[$pin getNet] getName}]]] != 1} {
+      error "eco: [$sram getName] has its clock pins on more than one net"
+    }
+    set sta_pins [lmap pin $clock_pins {eco_sta_pin "[$sram getName]/[[$pin getMTerm] getName]"}]
+    set arrival [eco_skew_arrival [lindex $sta_pins 0] slow]
+    set start $arrival
+    set stages 0
+    lassign [[lindex $clock_pins 0] getAvgXY] found x y
+    while {$arrival < $floor} {
+      if {$stages == $most} {
+        error [format "eco: %s still at %.3f ns after %d buffers" [$sram getName] $arrival $stages]
+      }
+      insert_buffer -buffer_cell $cell -load_pins $sta_pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_sram_clock_${index}_$stages -net_name eco_sram_clock_net_${index}_$stages
+      eco_mark_clock [lindex $clock_pins 0]
+      incr stages
+      set arrival [eco_skew_arrival [lindex $sta_pins 0] slow]
+    }
+    puts [format "eco: %s clock at %.3f ns%s" [$sram getName] $start \
+      [expr {$stages ? [format ", %d buffers, now %.3f ns (new nets without wires)" $stages $arrival] : ""}]]
+    if {$stages} {
+      incr index
+    }
+  }
+}
+
+# The diode beside each driven SRAM input, by the input
+# Route preparation put one beside each SRAM input on a driven net (flow/top/prepare_route.tcl). A buffer
+# that a repair puts ahead of the input leaves the diode on the old net, so after the repairs each diode
+# goes over to the net that now reaches its input. An input's diode is the antenna cell on its net nearest
+# to it, within ECO_DIODE_REACH um, as the stage finds them on its input.
+proc eco_find_sram_diodes {reach_um} {
+  set block [ord::get_db_block]
+  set diode_master [lindex $::env(ANTENNA_CELL) 0]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set diodes [dict create]
+  foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock] || ![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set nearest ""
+      set distance ""
+      foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] getName] ne $diode_master} {
+          continue
+        }
+        lassign [$load getAvgXY] found dx dy
+        set d [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance eq "" || $d < $distance} {
+          set distance $d
+          set nearest [$load getInst]
+        }
+      }
+      if {$nearest ne "" && $distance <= $reach} {
+        dict set diodes "[$sram getName]/[[$iterm getMTerm] getName]" [list $iterm [$nearest getName]]
+      }
+    }
+  }
+  puts "eco: [dict size $diodes] SRAM inputs have a diode beside them on their net"
+  return $diodes
+}
+
+proc eco_move_sram_diodes {diodes} {
+  set block [ord::get_db_block]
+  set moved 0
+  dict for {name entry} $diodes {
+    lassign $entry iterm diode_name
+    set diode [$block findInst $diode_name]
+    if {$diode eq "NULL"} {
+      error "eco: the diode $diode_name beside $name is gone"
+    }
+    set net [$iterm getNet]
+    set pin [$diode findITerm A]
+    if {[$pin getNet] ne $net} {
+      $pin disconnect
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $pin connect $net
+      $net setDoNotTouch $held
+      incr moved
+    }
+  }
+  puts "eco: $moved SRAM input diodes moved to their input's net"
+}
+
+set sram_diodes [eco_find_sram_diodes $::env(ECO_DIODE_REACH)]
+puts "eco: clock pins of the top before the clock edits"
+eco_skew_judge input
+
 if {[info exists ::env(ECO_EARLY_CLOCK_REGISTERS)] && $::env(ECO_EARLY_CLOCK_REGISTERS) ne ""} {
   eco_early_clock $::env(ECO_EARLY_CLOCK_REGISTERS) $::env(ECO_EARLY_CLOCK_LEVELS) $::env(ECO_EARLY_CLOCK_CELL)
 }
 if {[info exists ::env(ECO_DELAY_TILES)] && $::env(ECO_DELAY_TILES) ne ""} {
   eco_delay_tiles $::env(ECO_DELAY_TILES) $::env(ECO_DELAY_TILE_CELL)
+}
+if {[info exists ::env(ECO_CLOCK_RESIZE)] && $::env(ECO_CLOCK_RESIZE) ne ""} {
+  eco_clock_resize $::env(ECO_CLOCK_RESIZE)
+}
+if {[info exists ::env(ECO_GATE_DELAY)] && $::env(ECO_GATE_DELAY) ne ""} {
+  eco_gate_delay $::env(ECO_GATE_DELAY) $::env(ECO_GATE_DELAY_CELL)
+}
+if {[info exists ::env(ECO_SRAM_CLOCK_BELOW)] && $::env(ECO_SRAM_CLOCK_BELOW) ne ""} {
+  eco_sram_clocks $::env(ECO_SRAM_CLOCK_BELOW) $::env(ECO_SRAM_CLOCK_CELL) $::env(ECO_SRAM_CLOCK_MOST)
 }
 if {[info exists ::env(ECO_LATE_CLOCK_REGISTERS)] && $::env(ECO_LATE_CLOCK_REGISTERS) ne ""} {
   eco_late_clock $::env(ECO_LATE_CLOCK_REGISTERS) $::env(ECO_LATE_CLOCK_STAGES) $::env(ECO_LATE_CLOCK_CELL)
@@ -478,6 +805,8 @@ if {[info exists ::env(ECO_RESET_DELAY_REGISTERS)] && $::env(ECO_RESET_DELAY_REG
 if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)] && $::env(ECO_MACRO_OUTPUT_CAP) ne ""} {
   eco_macro_outputs $::env(ECO_MACRO_OUTPUT_CAP) $::env(ECO_MACRO_OUTPUT_CELL) edit
 }
+puts "eco: clock pins of the top after the clock edits (new nets without wires)"
+eco_skew_judge edited
 
 # Antenna values for the tiles' pins
 # The tile's abstract has no antenna values, and a top wire that ends on a tile input went unseen: a probe
@@ -716,6 +1045,7 @@ repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESI
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100
 repair_hold
 eco_feedthrough_pass repair
+eco_move_sram_diodes $sram_diodes
 puts "eco: after the repairs, on the extracted wires (new nets without wires)"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -893,6 +1223,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set ::env(HOLD_MARGIN) $::env(ECO_POST_HOLD_MARGIN)
   repair_hold
   eco_feedthrough_pass round$round
+  eco_move_sram_diodes $sram_diodes
   puts "eco: round $round added [expr {[llength [$block getInsts]] - $cells_before}] cells"
   foreach inst $locked {
     if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
@@ -926,6 +1257,14 @@ if {$rounds > 0} {
   puts "eco: the final route, after $routed rounds, is [expr {[eco_route_clean $status] ? "clean" : "not clean"}]"
   check_antennas -report_file $reports/${stage}_antennas.txt
   eco_macro_antenna_pins $reports/${stage}_macro_antennas.txt
+  # The clock arrivals on the final route's extracted wires: outside the guard band, the stage stops and
+  # keeps the route as <stage>_missed.odb.
+  set misses [eco_skew_judge routed]
+  if {[llength $misses]} {
+    file copy -force ${base}_route$routed.odb ${base}_missed.odb
+    error "eco: the routed clock arrivals lie outside the guard band: [join $misses {; }]"
+  }
+  puts "eco: the routed clock arrivals lie within the guard band"
   # The output is the last route as the router wrote it. The extraction orders every wire again and
   # drops the router's patches: run U's output, written after its last extraction, read 28,984 Metal2,
   # 5,599 Metal3 and 2,288 Metal4 minimum-area violations at sign-off, and its last route before that

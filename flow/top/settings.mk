@@ -218,11 +218,18 @@ TOP_ECO3_EARLY_CLOCK_CELL := sg13g2_buf_8
 # and out of tiles 0 and 1.
 TOP_ECO3_DELAY_TILES := u_tile0 u_tile1 u_tile2 u_tile3
 TOP_ECO3_DELAY_TILE_CELL := sg13g2_buf_2
-# Registers (names' beginnings, one register each) whose clock gets a chain of buffers of this many
-# stages, as useful skew for their long paths from the lane inputs (see the script for run U's figures).
+# Registers (names' beginnings, one register each) whose clock gets a chain of up to this many buffers,
+# as useful skew for their long paths from the lane inputs (see the script for run U's figures). A chain
+# stops before its register's clock passes the clock skew window (below) less the guard (ns), judged with
+# the last buffer's delay, and the first buffer's taken as the step (ns, about that of run U at the slow
+# corner). With four at every register and no stop, run AH's start_number[1] arrived 0.511 ns after
+# sign-off's mean over the port registers (at most 0.5). Their setup from the lane inputs had 1.095, 1.094
+# and 0.350 ns to spare in run AH (start_number[0], [1], [3]), with about 0.1 ns for each buffer.
 TOP_ECO3_LATE_CLOCK_REGISTERS := start_number[0] start_number[1] start_number[3]
 TOP_ECO3_LATE_CLOCK_STAGES := 4
 TOP_ECO3_LATE_CLOCK_CELL := sg13g2_buf_2
+TOP_ECO3_LATE_CLOCK_STEP := 0.12
+TOP_ECO3_LATE_CLOCK_GUARD := 0.10
 # The top's register clock pins whose late arrival at the slow corner lies under this (ns, on the
 # stage's input, both corners loaded) get one buffer on their leaf net. On run U's input, 3.70 ns took 65
 # pins, among them all 25 that run U's flat clock skew measured under 3.56 ns (mean of early and late
@@ -262,6 +269,50 @@ TOP_ECO3_POST_ROUNDS := 3
 TOP_ECO3_POST_SETUP_MARGIN := 0.05
 TOP_ECO3_POST_HOLD_MARGIN := 0.04
 TOP_ECO3_POST_DESIGN_MARGIN := 10
+# The clock skew window (ns): sign-off's clocks check holds every register on a port path within the port
+# limit of the mean over the port registers, and the specification holds the spread over all clock pins
+# of the hierarchy to the spread limit. The stage stops when a clock pin of the top, on its final route,
+# lies further than the port limit less its guard from the mean over the top's clock pins, or when these
+# spread further than the spread limit less its guard, at either corner. The guards leave room for the
+# tiles' registers, which the stage does not see inside their abstracts: in run AH they arrived at 3.762
+# to 4.164 ns (slow corner, the project's flat clock skew check).
+TOP_ECO3_SKEW_PORT_LIMIT := 0.5
+TOP_ECO3_SKEW_PORT_GUARD := 0.03
+TOP_ECO3_SKEW_SPREAD_LIMIT := 0.6
+TOP_ECO3_SKEW_SPREAD_GUARD := 0.02
+# Figures below are those of run AH's routed top (commit 4831160), slow corner, mean of early and late
+# arrival, from the project's flat clock skew check and from sessions of the top on its sign-off
+# parasitics, where the top's clock pins spread from 3.072 to 4.282 ns.
+# Clock buffers and the sizes that they get. clkbuf_3_3_1_clk_regs (sg13g2_buf_8) drove 0.276 pF at a
+# slew of 0.218 ns, and clkbuf_5_12_0_clk_regs below it took 0.391 ns; behind them the 44 clock pins under
+# clkbuf_6_25__f_clk_regs arrived at 4.212 to 4.282 ns, u_outer_ram1 and six registers of writer 5 the
+# latest, on clkbuf_leaf_81_clk_regs (0.353 ns, ten loads). With the three at sg13g2_buf_16 those pins
+# read 4.077 to 4.107 ns, none under 3.69 ns in the 317 that clkbuf_3_3_0_clk_regs clocks (a session on
+# run AH's final database). The two buffers of the clock balance ahead of tile 3's clock pin go down to
+# sg13g2_buf_1: tile 3's clock pin arrived 0.06 ns before tile 0's (2.208 against 2.268 ns), and the flat
+# clock skew check read -0.604 ns in the shift mode from the reset port into tile 3's clock gates; with
+# them, tile 3's clock read 2.231 ns.
+TOP_ECO3_CLOCK_RESIZE := clkbuf_3_3_1_clk_regs sg13g2_buf_16 clkbuf_5_12_0_clk_regs sg13g2_buf_16 \
+  clkbuf_leaf_81_clk_regs sg13g2_buf_16 clock_balance_101 sg13g2_buf_1 clock_balance_12_1_eco_278 sg13g2_buf_1
+# Clock gates that get one more buffer ahead of their clock pin. The 48 registers behind the sorter's
+# output gate for lane 3 were the top's earliest but for the two SRAMs below, at 3.573 to 3.632 ns; one
+# buffer took them to 3.649 ns and later. Their setup and hold had 1.279 ns (into them, slow) and 0.046
+# ns (out of them, fast).
+TOP_ECO3_GATE_DELAY := u_sorter.u_output.g_waiting[3].u_gate.u_cell
+TOP_ECO3_GATE_DELAY_CELL := sg13g2_buf_2
+# SRAMs whose clock pins arrive more than this under the mean of the top's clock pins (ns, slow corner)
+# get a chain of these buffers, at most this many. u_stub_ram1 and u_outer_ram0 arrived at 3.072 and
+# 3.134 ns, on leaves of the macro tree whose other loads are the clock balance's chains; five
+# sg13g2_buf_4 took them to 3.683 and 3.751 ns (a session on run AH's final database, new nets without
+# wires). Their inputs then need hold cells: they held by 0.453 and 0.106 ns (slow) and 0.142 and 0.050
+# ns (fast), and their outputs had 1.399 and 1.284 ns of setup to spare.
+TOP_ECO3_SRAM_CLOCK_BELOW := 0.10
+TOP_ECO3_SRAM_CLOCK_CELL := sg13g2_buf_4
+TOP_ECO3_SRAM_CLOCK_MOST := 8
+# An SRAM input's diode is the antenna cell on its net nearest to it within this distance (um); the
+# repairs move it to the net that reaches the input. Legalization left run AH's up to 32.0 um from their
+# pins, 19.9 um at the 90th percentile.
+TOP_ECO3_DIODE_REACH := 25
 
 # Hand-off views
 TOP_ROUTED_IMAGE ?= $(ROOT)/runs/$(TOP)_routed.png
