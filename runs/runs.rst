@@ -538,3 +538,19 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (sign-off DRC)
      - 735,302 (sign-off)
      - ``stub_finder_route.rst``
+   * - run AI: the closing ECO holds the clock skew window (SRAM clock
+       chains, capped useful-skew chains, clock buffer sizes), built from an
+       empty folder
+     - ``stub_finder``
+     - 1901d27 (layout and sign-off)
+     - GDS, views and full sign-off (``SIGNOFF OPEN``, open: the throughput
+       goal; port-register skew 0.204 ns); own checks: clock spread 0.586
+       ns passes, flat timing fails at -0.087 ns (``lane_outer_data[28]``
+       into ``start_number[3]``, slow corner); strict antenna deck clean
+     - +0.093 (sign-off)
+     - 0 (sign-off)
+     - +0.007 (sign-off, fast corner)
+     - 0 (``11_2_reroute``)
+     - 0 (sign-off DRC)
+     - 737,535 (sign-off)
+     - ``stub_finder_route.rst``

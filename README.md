@@ -12,7 +12,7 @@ hardened tile (`stub_tile`) and ten SRAM macros.
 
 ![routed top](runs/stub_finder_routed.png)
 
-The picture shows the routed top of run AH: the ten SRAMs in two rows of
+The picture shows the routed top of run AI: the ten SRAMs in two rows of
 five columns, the top's logic in the bands between them and above the
 tiles, and the four tiles along the south edge with 20.16 um channels
 between them. It is drawn by `flow/common/image.py` from the final DEF.
@@ -21,35 +21,34 @@ between them. It is drawn by `flow/common/image.py` from the final DEF.
 
 The tile is **signed off**: `signoff` on tile run R ends in
 `SIGNOFF PASS stub_tile`, with `scan_en` timed in the shift mode. It was
-rebuilt from an empty folder at commit `4831160` with run R's final DEF
+rebuilt from an empty folder at commit `1901d27` with run R's final DEF
 byte for byte and passed again (`runs/stub_tile_route.rst`,
 `runs/stub_finder_route.rst`).
 
 The top of the current RTL has a final layout, GDS and hand-off views from
-run AH, built from an empty folder at commit `4831160` with an antenna diode
-beside every driven SRAM input (`runs/stub_finder_route.rst`, 'Run AH').
-Its full sign-off (`signoff run signoff/stub_finder.toml --record`, tree at
-commit `4781eb7`) ends in
-`SIGNOFF FAIL stub_finder (not signed off): 28 passed; failed: clocks; open: goals`,
-so the top is **not signed off**:
+run AI, built from an empty folder at commit `1901d27`, whose closing ECO
+holds the clock arrivals to the window of the clock skew checks
+(`runs/stub_finder_route.rst`, 'Run AI'). Its full sign-off
+(`signoff run signoff/stub_finder.toml --record`, tree at commit `1901d27`
+with the port-register row taken out of `signoff/pending`) ends in
+`SIGNOFF OPEN stub_finder (not signed off): 29 passed; open: goals`: every
+check passes, in both modes with `scan_en` timed, and only the throughput
+goal stays open. The port-register skew reads 0.204 ns against 0.5 at the
+slow corner, and the project's clock skew check passes: a spread of
+0.586 ns over all 20,994 clock pins at the slow corner and 0.311 ns at the
+fast one, and every path group between levels within 0.6 ns (the closest,
+the reset paths into `u_tile0` in the shift mode, at -0.587 ns).
 
-- sign-off's port-register skew reads 0.511 ns against 0.5 at the slow
-  corner, on `start_number[1]`, whose clock arrives at 4.263 ns against a
-  mean of 3.752 ns over the 333 port registers. The closing ECO's
-  useful-skew chain of four buffers puts that clock late, and no step
-  holds it to the port skew limit. Every other check passes, in both modes
-  with `scan_en` timed;
-- the project's clock skew check reads a spread of 1.210 ns over all
-  20,994 clock pins at the slow corner against the specification's 0.6 ns
-  (0.603 ns at the fast corner). Two SRAMs are clocked about 0.5 ns before
-  the other eight, and the top's registers span 0.709 ns. In the shift mode
-  at the slow corner the reset paths from the top into `u_tile3` read a
-  skew of -0.604 ns against 0.6.
-
-Flat timing across the hierarchy passes in both modes at both corners
-(worst setup +0.065 ns, worst hold +0.042 ns). The stricter copy of the
-kit's antenna deck (`make own-antenna`) finds no gate over the 220 that may
-stand in either GDS. Six gates of the top read between 200 and 216.3.
+The block is **not signed off**: the project's flat timing fails one path at
+the slow corner in the functional mode, from `lane_outer_data[28]` into
+`start_number[3]`, by 0.087 ns. The closing ECO's useful-skew chain on that
+register stopped at one buffer, and flat timing counts the lane inputs'
+budget from a register at the mean over the tiles' registers too, 0.37 ns
+later than the mean over the top's clock pins from which sign-off and the
+flow count it. Every other path passes (next worst +0.093 ns), in both modes
+at both corners. The stricter copy of the kit's antenna deck
+(`make own-antenna`) finds no gate over the 220 that may stand in either
+GDS; four gates of the top read 200.7 to 201.3.
 
 The throughput goal's locked limit (548.0 Mhits/s) misstates the
 requirement: one hit per tile per cycle at the specified 7.30 ns is
@@ -58,26 +57,26 @@ requirement: one hit per tile per cycle at the specified 7.30 ns is
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| tile setup, slow corner, 5% OCV, 0.22 ns uncertainty | worst slack >= 0 | +0.029 ns | tile run R, sign-off | d5bf88a, again at 0a336b4 |
-| tile hold, every corner | >= 0 | +0.061 ns (fast corner, both modes) | tile run R, sign-off | d5bf88a, again at 0a336b4 |
+| tile setup, slow corner, 5% OCV, 0.22 ns uncertainty | worst slack >= 0 | +0.029 ns | tile run R, sign-off | d5bf88a, again at 1901d27 |
+| tile hold, every corner | >= 0 | +0.061 ns (fast corner, both modes) | tile run R, sign-off | d5bf88a, again at 1901d27 |
 | tile shift mode with `scan_en` timed | setup and hold >= 0 | setup +22.916 ns (the `scan_en` tree, 5.80 ns to its farthest pin), hold +0.061 ns; `scan_en` hold +0.529 ns | tile run R, sign-off and OpenSTA with the hand-off SPEF | d5bf88a |
-| top setup, slow corner, 5% OCV | worst slack >= 0 | +0.065 ns (functional, sign-off); +20.768 ns (shift, OpenSTA with the hand-off SPEF) | top run AH, sign-off and `top-handoff-timing` | 4781eb7 |
-| top hold, every corner | >= 0 | +0.042 ns (fast corner, functional) | top run AH, sign-off | 4781eb7 |
-| top shift mode with `scan_en` timed | setup and hold >= 0 | `scan_en` paths: setup +20.768 ns (slow), hold +0.300 ns (fast); sign-off's timing checks pass in this mode | top run AH, sign-off and OpenSTA with the hand-off SPEF | 4781eb7 |
-| flat timing, tile-to-tile paths included | >= 0 | met: setup +0.065 ns (functional, slow), hold +0.042 ns (fast), shift mode +17.790 / +0.042 ns; all 39 boundary groups pass | own checks on tile R and top AH | 4781eb7 |
-| skew, tile-to-tile paths included | <= 0.6 ns | **not met**: 1.210 ns over all clock pins (slow), 0.603 ns (fast); reset paths into `u_tile3` -0.604 ns (shift, slow) | own checks on tile R and top AH | 4781eb7 |
-| port-register clock skew | <= 0.5 ns | **not met**: 0.511 ns at `start_number[1]` (slow, functional) | top run AH, sign-off | 4781eb7 |
-| clock-pin slew | 150 ps (typical corner) | 101.4 ps | top run AG, sign-off | a1b0f80 |
-| scan | 2 chains per tile, 12 at the top, 25 MHz | every chain of both routed netlists shifts (2 in the tile, 12 at the top) | own scan shift on tile R and top AH | 4781eb7 |
-| hand-off SPEF | gives sign-off's margins | top: functional setup (slow) and hold (fast) equal sign-off's to 0.1 ps; the other corners and modes were not compared on run AH (run AG: within 1.3 ps); tile: within 0.1 ps | `make -f flow/Makefile top-handoff-timing` on top AH; tile run R | 4781eb7; d5bf88a |
+| top setup, slow corner, 5% OCV | worst slack >= 0 | +0.093 ns (functional, sign-off); +21.937 ns (shift, OpenSTA with the hand-off SPEF) | top run AI, sign-off and `top-handoff-timing` | 1901d27 |
+| top hold, every corner | >= 0 | +0.007 ns (fast corner, functional) | top run AI, sign-off | 1901d27 |
+| top shift mode with `scan_en` timed | setup and hold >= 0 | `scan_en` paths: setup +21.937 ns (slow), hold +0.354 ns (fast); sign-off's timing checks pass in this mode | top run AI, sign-off and OpenSTA with the hand-off SPEF | 1901d27 |
+| flat timing, tile-to-tile paths included | >= 0 | **not met**: setup -0.087 ns (functional, slow, `lane_outer_data[28]` into `start_number[3]`), hold +0.007 ns (fast), shift mode +17.634 / +0.007 ns; all 39 boundary groups pass | own checks on tile R and top AI | 1901d27 |
+| skew, tile-to-tile paths included | <= 0.6 ns | met: 0.586 ns over all clock pins (slow), 0.311 ns (fast); every path group between levels within 0.587 ns (reset paths into `u_tile0`, shift, slow) | own checks on tile R and top AI | 1901d27 |
+| port-register clock skew | <= 0.5 ns | 0.204 ns (slow, functional), 0.144 ns (typical), 0.121 ns (fast); shift mode 0.299 ns against its 1.2 | top run AI, sign-off | 1901d27 |
+| clock-pin slew | 150 ps (typical corner) | 101.3 ps | top run AI, sign-off | 1901d27 |
+| scan | 2 chains per tile, 12 at the top, 25 MHz | every chain of both routed netlists shifts (2 in the tile, 12 at the top) | own scan shift on tile R and top AI | 1901d27 |
+| hand-off SPEF | gives sign-off's margins | top: functional setup (slow) and hold (fast) equal sign-off's to 0.1 ps; the other corners and modes were not compared on run AI; tile: within 0.1 ps | `make -f flow/Makefile top-handoff-timing` on top AI; tile run R | 1901d27; d5bf88a |
 | peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | 0319fbd |
 | configuration and lane faults | a packet applies from one crossing in every tile; a silent lane is marked missing, with no resync; words before the first marker after reset are ignored | bench cases `late_config`, `silent_lane` and `early_config` pass | top bench | 175163e |
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | d5bf88a |
 | tile cells | about 30,000 planned | 22,138 with buffers and ties, against the sign-off bar of 45,000 | tile sign-off, size | d5bf88a |
 | readout bus | exactly 4 cycles | 4: the top bench compares `readout_out` in every cycle after reset with `readout_in` four cycles earlier | top bench | 0319fbd |
 | tile utilization | 50% | 53.1% placed | own floorplan check on tile R | a1b0f80 |
-| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.061% | tile run R, top run AG, sign-off | d5bf88a; a1b0f80 |
-| DRC, LVS, antennas | clean, ratio <= 200 | sign-off's DRC, LVS and antenna checks pass at both levels; the strict antenna deck finds no gate over 220 (tile none over 200, top six gates from 200.3 to 216.3) | tile run R, top run AH, sign-off and `make own-antenna` | d5bf88a; 4781eb7 |
+| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.061% | tile run R, top run AI, sign-off | d5bf88a; 1901d27 |
+| DRC, LVS, antennas | clean, ratio <= 200 | sign-off's DRC, LVS and antenna checks pass at both levels; the strict antenna deck finds no gate over 220 (tile none over 200, top four gates from 200.7 to 201.3) | tile run R, top run AI, sign-off and `make own-antenna` | d5bf88a; 1901d27 |
 
 ## Closed and open
 
@@ -94,22 +93,22 @@ Closed:
 - both self-checking benches against the reference model's cases, with the
   mutant bars and 90% line and branch coverage at both levels, in CI;
 - the tile: `SIGNOFF PASS` on run R, in both modes with `scan_en` timed;
-- the top's layout of the current RTL (run AH): final database, GDS, LEF,
+- the top's layout of the current RTL (run AI): final database, GDS, LEF,
   Liberty at three corners, netlist, SDC and hand-off SPEF, and `signoff`
-  with every check passed but the port-register skew and the throughput
-  goal, in both modes with `scan_en` timed as a tester input (10 ns after
-  the clock edge at most, 0 ns at least; the integration notes give the
-  settling time);
-- flat timing across the hierarchy on run AH, in both modes at both
-  corners;
-- the strict antenna deck on both GDS files of run AH (no gate over 220);
+  with every check passed but the throughput goal, in both modes with
+  `scan_en` timed as a tester input (10 ns after the clock edge at most,
+  0 ns at least; the integration notes give the settling time);
+- sign-off's port-register skew (0.204 ns) and the project's clock skew
+  check (0.586 ns over all clock pins, every path group between levels
+  within 0.6 ns) on run AI;
+- the strict antenna deck on both GDS files of run AI (no gate over 220);
 - the hand-off SPEF of both levels: one file per corner, scaled as the flow
   and sign-off scale the extraction (`build/LEVEL/handoff/`); timed with
-  these files, run AH's top gives sign-off's functional setup and hold to
-  0.1 ps (the other corners were compared on run AG only, within 1.3 ps)
-  and the tile to 0.1 ps;
+  these files, run AI's top gives sign-off's functional setup and hold to
+  0.1 ps (the other corners and modes were not compared) and the tile to
+  0.1 ps;
 - the project's own scan shift, four-state, floorplan, pin alignment,
-  TopMetal2 spacing and clock-slew checks on run AH;
+  TopMetal2 spacing and clock-slew checks on run AI;
 - the registered lane start decision, proven equivalent to the RTL that
   decoded the start from the registered lane words (with the same carry of a
   silent lane) by `make proof` (`tb/formal/start_decision.py`) on the
@@ -120,21 +119,14 @@ Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
   measured, 547.95 possible at the specified period, 548.0 locked);
-- sign-off's port-register skew on run AH: 0.511 ns against 0.5 at
-  `start_number[1]`, which the closing ECO's useful-skew chain clocks late;
-- the clock spread on run AH: 1.210 ns over all clock pins at the slow
-  corner against 0.6 ns (0.603 ns fast), and -0.604 ns on the reset paths
-  into `u_tile3` in the shift mode. Two SRAMs are clocked about 0.5 ns
-  before the other eight, the clock balance step treats clock gates and
-  tiles only, and no step of the flow aims at the spread over all clock
-  pins (`runs/stub_finder_route.rst`).
+- flat timing across the hierarchy on run AI: -0.087 ns at the slow corner
+  in the functional mode, from `lane_outer_data[28]` into `start_number[3]`,
+  whose useful-skew chain the closing ECO stopped at one buffer; every other
+  path, mode and corner passes (`runs/stub_finder_route.rst`, 'Run AI').
 
-Run AG (commit `0a336b4`, signed off at `a1b0f80` with
-`SIGNOFF OPEN stub_finder`) is the last top whose sign-off passed every
-check but the throughput goal. Its GDS broke the antenna rule at three SRAM
-address inputs under the strict deck (232, 227 and 227), which run AH mends.
-Run AC (commit `1c39790`, the RTL before commit `0319fbd`) is the last
-earlier top with a full sign-off; it is described in `runs/`.
+The top's earlier layouts (runs AA to AH) are described in
+`runs/stub_finder_route.rst` with the commits at which they run. Run AC
+(commit `1c39790`) is of the RTL before commit `0319fbd`.
 
 The flow keeps two steps that the current layout does not use. The closing
 ECO's SRAM antenna step (`flow/top/macro_antenna.tcl`, off while
@@ -142,20 +134,32 @@ ECO's SRAM antenna step (`flow/top/macro_antenna.tcl`, off while
 its feedthrough step (`flow/top/eco_feedthroughs.tcl`, off while
 `TOP_ECO3_FEEDTHROUGH_CELL` is empty) ran in run AF with that variable set
 to `sg13g2_buf_4` (`make -f flow/Makefile TOP_ECO3_FEEDTHROUGH_CELL=sg13g2_buf_4
-top-final`). The top's earlier layouts AA to AD are described in
-`runs/stub_finder_route.rst` with the commits at which they run.
+top-final`).
 
 Known weaknesses that no check has failed yet:
 
 - the top's placement gives feedthroughs to the nets that cross the lower
   SRAM row at global placement and in placement's repair; the scan
-  stitching (6 nets in run AG) and the repairs of the clock tree stage and
-  the ECOs (48 nets in all at run AG's first ECO, 23 of them feedthrough
-  nets that run straight through a column gap) still make such nets
-  without one, which the route may take round the SRAMs;
-- the top's margins at sign-off are thin (+0.012 ns setup, +0.003 ns hold),
-  and lane input paths still run through `sg13g2_buf_2` repeaters that
-  drive over 0.3 pF with about 1 ns of slew;
+  stitching and the repairs of the clock tree stage and the ECOs still make
+  such nets without one, which the route may take round the SRAMs. They were
+  counted on run AG (6 nets after the scan stitching, 48 at the first ECO,
+  23 of them feedthrough nets that run straight through a column gap), not
+  on run AI;
+- the top's margins at sign-off are thin (+0.093 ns setup, +0.007 ns hold,
+  run AI), and lane input paths still run through `sg13g2_buf_2` repeaters
+  that drive over 0.3 pF with about 1 ns of slew;
+- the clock skew checks pass with little room on run AI: the spread over all
+  clock pins is 0.586 ns against 0.6, set by the top's earliest clock pin
+  and tile 2's latest register, and the reset paths into `u_tile0` read
+  -0.587 ns in the shift mode. The closing ECO's guard judges the top's own
+  clock pins; it reports the tiles' clock pins but judges neither them nor
+  the tiles' registers behind them, so a layout can pass that guard and
+  fail the spread;
+- the steps before the closing ECO that move clocks (the clock balance of
+  the tree stage and of the first two ECOs) do not look at the clock skew
+  window; the closing ECO measures and mends it at the end, so every stage
+  before it times the two early SRAMs about 0.5 ns early and their inputs
+  get their hold cells only there;
 - the proof of the registered lane start decision (`make proof`) covers the
   functional mode only, models each slot descriptor's clock gate as a clock
   enable, cuts out the configuration decoder, and assumes that registers
@@ -164,18 +168,19 @@ Known weaknesses that no check has failed yet:
 - under the kit's own standard-cell Liberty (revision 0.1.4, newer than the
   platform's 0.1.3 that the flow and sign-off read), flat timing of runs AA
   to AC read setup -0.043 ns at the slow corner and hold down to -0.013 ns
-  at the fast corner; run AG was not timed with it, and the margins hold only
+  at the fast corner; run AI was not timed with it, and the margins hold only
   for the views that sign-off uses;
 - SRAM inputs on tie nets get no diode at route preparation; the strict
-  antenna deck found none of them over 200 in run AH, and the top's six
-  gates between 200 and 216.3 were not traced to their nets;
+  antenna deck found none of them over 200 in run AI, and the top's four
+  gates between 200.7 and 201.3 were not traced to their nets;
 - the checker sees the tile's antenna values only in the closing ECO: the
   routes before it protect the tile's inputs by a diode beside each pin,
   which the router may join through a higher metal;
-- the four tile clock pins are driven by `sg13g2_buf_2` with 0.35 to 0.38 ns
-  of slew at the slow corner (run AG, read with the hand-off SPEF); sign-off's
-  clock-slew check counts register pins only, and the tile's Liberty limit
-  on that pin is met;
+- the four tile clock pins are driven by `sg13g2_buf_2`; run AI's flat
+  timing report shows 0.345 ns of slew at `u_tile0`'s pin at the slow corner
+  (the other three were not read on run AI); sign-off's clock-slew check
+  counts register pins only, and the tile's Liberty limit on that pin is
+  met;
 - the closing ECO's status judges setup and hold in the functional mode
   only; the shift mode is judged only by sign-off;
 - the global-route and clock-tree stages read the constraints before their
