@@ -793,11 +793,14 @@ if {[info exists ::env(ECO_GATE_DELAY)] && $::env(ECO_GATE_DELAY) ne ""} {
 if {[info exists ::env(ECO_SRAM_CLOCK_BELOW)] && $::env(ECO_SRAM_CLOCK_BELOW) ne ""} {
   eco_sram_clocks $::env(ECO_SRAM_CLOCK_BELOW) $::env(ECO_SRAM_CLOCK_CELL) $::env(ECO_SRAM_CLOCK_MOST)
 }
-if {[info exists ::env(ECO_LATE_CLOCK_REGISTERS)] && $::env(ECO_LATE_CLOCK_REGISTERS) ne ""} {
-  eco_late_clock $::env(ECO_LATE_CLOCK_REGISTERS) $::env(ECO_LATE_CLOCK_STAGES) $::env(ECO_LATE_CLOCK_CELL)
-}
 if {[info exists ::env(ECO_EARLY_PIN_LATE)] && $::env(ECO_EARLY_PIN_LATE) ne ""} {
   eco_early_pins $::env(ECO_EARLY_PIN_LATE) $::env(ECO_EARLY_PIN_CELL) $::env(ECO_EARLY_PIN_MOST)
+}
+# The useful-skew chains come last among the clock edits, so that their stop reads the window that the
+# other edits leave: run AI, with the chains ahead of the early-pin buffers, measured the earliest clock pin
+# before those buffers raised it, and each chain stopped at one buffer.
+if {[info exists ::env(ECO_LATE_CLOCK_REGISTERS)] && $::env(ECO_LATE_CLOCK_REGISTERS) ne ""} {
+  eco_late_clock $::env(ECO_LATE_CLOCK_REGISTERS) $::env(ECO_LATE_CLOCK_STAGES) $::env(ECO_LATE_CLOCK_CELL)
 }
 if {[info exists ::env(ECO_RESET_DELAY_REGISTERS)] && $::env(ECO_RESET_DELAY_REGISTERS) ne ""} {
   eco_reset_delay $::env(ECO_RESET_DELAY_REGISTERS) $::env(ECO_RESET_DELAY_PIN) $::env(ECO_RESET_DELAY_CELL)

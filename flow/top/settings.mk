@@ -228,8 +228,15 @@ TOP_ECO3_DELAY_TILE_CELL := sg13g2_buf_2
 TOP_ECO3_LATE_CLOCK_REGISTERS := start_number[0] start_number[1] start_number[3]
 TOP_ECO3_LATE_CLOCK_STAGES := 4
 TOP_ECO3_LATE_CLOCK_CELL := sg13g2_buf_2
+# Run AI (commit 1901d27), with a guard of 0.10 ns and the chains put in before the early-pin buffers,
+# stopped each chain at one buffer, against a bound of 4.007 ns at the slow corner that the earliest clock
+# pin then set (3.507 ns). The project's flat timing then read -0.087 ns at the slow corner from
+# lane_outer_data[28] into start_number[3]; flat timing counts the port budgets from a register at the
+# mean over the tiles' registers too, later than the mean over the top's. Run AI's routed clock pins lay
+# within 0.031 ns of the stage's estimates on new nets without wires (earliest 3.603 against 3.628 ns,
+# latest 4.099 against 4.068 ns, slow corner).
 TOP_ECO3_LATE_CLOCK_STEP := 0.12
-TOP_ECO3_LATE_CLOCK_GUARD := 0.10
+TOP_ECO3_LATE_CLOCK_GUARD := 0.05
 # The top's register clock pins whose late arrival at the slow corner lies under this (ns, on the
 # stage's input, both corners loaded) get one buffer on their leaf net. On run U's input, 3.70 ns took 65
 # pins, among them all 25 that run U's flat clock skew measured under 3.56 ns (mean of early and late
