@@ -57,7 +57,7 @@ in the repository.
    * - top GDS, LEF
      - ``make -f flow/Makefile top-views``
      - ``build/stub_finder/stub_finder.gds``, ``stub_finder.lef``
-     - routed top with the tiles' layout (top run AI, the current RTL)
+     - routed top with the tiles' layout (top run AJ, the current RTL)
    * - top Liberty
      - ``make -f flow/Makefile top-views``
      - ``build/stub_finder/stub_finder_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -83,11 +83,11 @@ as the flow scales it for its own timing (``RCX_CAP_SCALE`` in
 fast file. The unscaled extraction is not handed over, because it times the
 tile's readout and clock-gate paths 0.2 to 0.3 ns better than sign-off.
 Read into OpenSTA with each mode's constraints, one session a corner, the
-top's files of run AI (commit ``1901d27``) give sign-off's functional setup
+top's files of run AJ (commit ``ec171b5``) give sign-off's functional setup
 at the slow corner and hold at the fast corner to within 0.1 ps (``make -f
 flow/Makefile top-handoff-timing``, ``flow/top/handoff_timing.tcl``); the
 other corners and the shift mode were not compared with sign-off's figures
-on run AI. The tile's files of run R give its setup and hold to within
+on run AJ. The tile's files of run R give its setup and hold to within
 0.1 ps.
 
 The views for the top must come from the tile after its clock tree, because a
@@ -101,19 +101,19 @@ are held low by case analysis and have no timing arcs, and the scan ports are
 timed as the functional constraints time them. The clock port carries the
 block's insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which the chip's clock tree must balance. In the
-top's views from the final database of run AI (commit ``1901d27``) they read
-1.420 and 1.727 ns at the fast corner and 2.087 and 2.438 ns at the typical
-one (rising edge). At the slow corner the view gives 3.283 ns as the minimum
-and 1.984 ns as the maximum for the rising edge (3.349 and 3.858 ns for the
-falling edge): the maximum lies under the minimum, which the view writer
-gave and which was not traced; take the slow corner's insertion delay from
-sign-off's mean clock arrival below, not from that view. Against the
-block's clock port, the inputs have negative setup and large hold values,
-which the insertion delay offsets: at the slow corner of run AI's view the
-hold tables reach 2.772 ns and the setup tables lie between -2.668 and
-+0.057 ns. Run AB's views were read for their pins (all 536 of the DEF,
+top's views from the final database of run AJ (commit ``ec171b5``) they read
+3.301 and 3.824 ns at the slow corner, 2.097 and 2.469 ns at the typical one
+and 0.810 and 1.751 ns at the fast one, for the rising edge. Some minima lie
+under every register's clock arrival that sign-off reports (the fast
+corner's 0.810 ns, and 1.916 ns for the falling edge at the slow corner);
+they were not traced, so take the insertion delay from sign-off's mean clock
+arrival below. Against
+the block's clock port, the inputs have negative setup and large hold
+values, which the insertion delay offsets: at the slow corner of run AJ's
+view the hold tables reach 2.819 ns and the setup tables lie between
+-2.717 and -0.153 ns. Run AB's views were read for their pins (all 536 of the DEF,
 every signal pin with arcs but ``scan_en`` and ``test_mode``) and for the
-order of their corners; run AI's three views have 536 pin groups as well,
+order of their corners; run AJ's three views have 536 pin groups as well,
 and their arcs were not read one by one. No design has been timed
 with the views against the block's own sign-off, so their accuracy as a
 model is not shown.
@@ -184,7 +184,7 @@ setup, replace that helper by the same reference in your own flow.
 Outline and supplies
 --------------------
 
-The die is a rectangle of 4,254.24 x 1,409.94 um (top runs AB to AI). The block's supply pins
+The die is a rectangle of 4,254.24 x 1,409.94 um (top runs AB to AJ). The block's supply pins
 are ``VDD`` and ``VSS`` on TopMetal2, on its ring and straps. You connect
 them from above. Inside, TopMetal1 reaches the tiles' Metal5 pins and the
 Metal5 straps over the SRAMs, which reach the SRAMs' Metal4 pins (``VDD!``,
@@ -277,15 +277,15 @@ Clock, reset and test mode
 Drive ``clk`` with the core clock and nothing else. Do not gate or divide it
 in front of the block, because the block gates its own registers. The block
 balances its tree with the tiles' insertion delay, and its skew limit of
-0.6 ns covers the paths between tiles. In top run AI (commit ``1901d27``)
+0.6 ns covers the paths between tiles. In top run AJ (commit ``ec171b5``)
 the mean clock arrival at the block's registers, which the port budgets count
 from, is 3.77 ns at the slow corner, 2.36 ns at the typical and 1.59 ns at
-the fast corner, and every register on a port path lies within 0.204 ns of
+the fast corner, and every register on a port path lies within 0.387 ns of
 it (sign-off's figures). The clock pins of both levels and the SRAMs arrive
-within 0.586 ns of each other at the slow corner and 0.311 ns at the fast
+within 0.550 ns of each other at the slow corner and 0.320 ns at the fast
 one (the project's own clock skew check, against 0.6 ns). Every path between
-a tile and the top or another tile sees at most 0.587 ns of skew, on the
-reset paths into ``u_tile0`` in the shift mode at the slow corner.
+a tile and the top or another tile sees at most 0.585 ns of skew, on the
+reset paths into ``u_tile3`` in the shift mode at the slow corner.
 
 ``rst_n`` may be asserted at any time, asynchronously. Hold it low for at
 least four cycles with ``clk`` running, because the two-flop synchronizer and
@@ -306,11 +306,11 @@ at the registers). Inside the tile it then reaches every scan-enable pin and
 every clock gate's test enable with 22.9 ns of setup slack before the next
 edge at 40 ns, and holds with 0.53 ns to spare (tile run R). Inside the tile
 the slowest branch of the ``scan_en`` tree takes 5.80 ns at the slow corner
-(2.03 ns at the fast one). At the top (run AI, commit ``1901d27``, timed
+(2.03 ns at the fast one). At the top (run AJ, commit ``ec171b5``, timed
 with the hand-off SPEF, the tiles' pins as their views time them) the worst
-``scan_en`` path reaches the clock gate of the sorter queue's entry 2
-6.53 ns after the port at the slow corner (3.87 ns typical, 2.34 ns fast),
-with 21.9 ns of setup slack, and the ``scan_en`` paths hold with 0.35 ns to
+``scan_en`` path reaches the capture clock gate of the sorter's port 0
+6.45 ns after the port at the slow corner (3.76 ns typical, 2.24 ns fast),
+with 22.0 ns of setup slack, and the ``scan_en`` paths hold with 0.31 ns to
 spare at the fast corner; sign-off's shift mode passes on it. The capture is timed at the shift clock, as a stuck-at
 capture at 25 MHz. No at-speed capture is timed.
 
@@ -321,7 +321,7 @@ The block has twelve chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7
 run through the tiles (chain 2t+j through tile t's chain j) and chains 8 to
 11 through the top's own flops. The chains are stitched by location after
 global placement, and each level's flow writes the order of its chains to
-``reports/scan_chains.txt`` in its build folder. In tile run R and top run AI
+``reports/scan_chains.txt`` in its build folder. In tile run R and top run AJ
 each tile chain holds 1,930 flops and each of the top's four chains 1,384,
 and ``make own-scan-shift`` shifts a pattern through every chain of both
 routed netlists. The project provides no test patterns.
@@ -348,26 +348,24 @@ Status
 
 The tile is signed off (tile run R, ``SIGNOFF PASS``), with ``scan_en``
 timed in the shift mode. The top of the current RTL has a final layout and
-views (run AI, built at commit ``1901d27``), and ``signoff`` on it (same
-commit) passes every check in both modes, with ``scan_en`` timed, port-register
-skew and clock slew among them, but the throughput goal, whose locked limit
-of 548.0 Mhits/s lies above the 547.95 Mhits/s that one hit per tile per
-cycle gives at 7.30 ns. The project's clock skew check passes on it. The
-block is not signed off: besides that goal, the project's flat timing
-across the hierarchy reads -0.087 ns of setup at the slow corner in the
-functional mode on one lane input path, from ``lane_outer_data[28]`` into
-``start_number[3]`` (every path across a tile boundary passes, and so do the
-shift mode and the fast corner). The README gives the figures,
-``signoff/pending`` the open items, and ``runs/stub_finder_route.rst`` the
-diagnosis. Views and figures that name
+views (run AJ, built at commit ``ec171b5``), and ``signoff`` on it (same
+commit) passes every check in both modes, with ``scan_en`` timed,
+port-register skew and clock slew among them, but the throughput goal, whose
+locked limit of 548.0 Mhits/s lies above the 547.95 Mhits/s that one hit per
+tile per cycle gives at 7.30 ns. Every one of the project's own checks
+passes on it: flat timing across the hierarchy in both modes at both corners
+(worst setup +0.103 ns, worst hold +0.041 ns), the clock skew check and the
+strict antenna deck. The block is not signed off only because of that goal.
+The README gives the figures, ``signoff/pending`` the open item, and
+``runs/stub_finder_route.rst`` the runs. Views and figures that name
 runs AB or AC describe a layout of the RTL before the configuration and
 silent-lane changes of the current RTL; do not integrate them with it.
 
-The tile was signed off, and the top of run AI timed by sign-off, with the standard-cell
+The tile was signed off, and the top of run AJ timed by sign-off, with the standard-cell
 Liberty of the OpenROAD platform for the kit (revision 0.1.3). The kit's own copy is a newer
 revision (0.1.4), whose cell delays differ by 3 to 5%. With it, the flat
 timing of top runs AA and AB reads setup -0.043 ns at the slow corner in the
 functional mode and hold -0.003 ns at the fast corner in both modes, on paths
 inside the block, while every path across a tile boundary passes. If your
-chip flow reads revision 0.1.4, expect these misses. Run AI was not timed with
+chip flow reads revision 0.1.4, expect these misses. Run AJ was not timed with
 revision 0.1.4.

@@ -554,3 +554,19 @@ records beside this file give the tool's lines, the diagnosis and the fix.
      - 0 (sign-off DRC)
      - 737,535 (sign-off)
      - ``stub_finder_route.rst``
+   * - run AJ: run AI's stages to ``12_4_route``, with the closing ECO's
+       useful-skew chains put in after the early-pin buffers (guard
+       0.05 ns)
+     - ``stub_finder``
+     - ec171b5 (layout and sign-off)
+     - GDS, views and full sign-off (``SIGNOFF OPEN``, open: the throughput
+       goal; port-register skew 0.387 ns); ``make own-checks`` passes: flat
+       timing +0.103 / +0.041 ns, clock spread 0.550 ns, strict antenna
+       deck clean
+     - +0.140 (sign-off)
+     - 0 (sign-off)
+     - +0.041 (sign-off, fast corner)
+     - 0 (``11_2_reroute``)
+     - 0 (sign-off DRC)
+     - 737,613 (sign-off)
+     - ``stub_finder_route.rst``

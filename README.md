@@ -12,7 +12,7 @@ hardened tile (`stub_tile`) and ten SRAM macros.
 
 ![routed top](runs/stub_finder_routed.png)
 
-The picture shows the routed top of run AI: the ten SRAMs in two rows of
+The picture shows the routed top of run AJ: the ten SRAMs in two rows of
 five columns, the top's logic in the bands between them and above the
 tiles, and the four tiles along the south edge with 20.16 um channels
 between them. It is drawn by `flow/common/image.py` from the final DEF.
@@ -26,57 +26,52 @@ byte for byte and passed again (`runs/stub_tile_route.rst`,
 `runs/stub_finder_route.rst`).
 
 The top of the current RTL has a final layout, GDS and hand-off views from
-run AI, built from an empty folder at commit `1901d27`, whose closing ECO
-holds the clock arrivals to the window of the clock skew checks
-(`runs/stub_finder_route.rst`, 'Run AI'). Its full sign-off
-(`signoff run signoff/stub_finder.toml --record`, tree at commit `1901d27`
-with the port-register row taken out of `signoff/pending`) ends in
+run AJ, whose closing ECO holds the clock arrivals to the window of the
+clock skew checks (`runs/stub_finder_route.rst`, 'Run AI' and 'Run AJ').
+Its stages up to the second ECO's route were built from an empty folder at
+commit `1901d27`, and its closing ECO and final stage at commit `ec171b5`,
+which leaves the earlier stages' scripts and settings as they were; a build
+of `ec171b5` from an empty folder was not made. Its full sign-off
+(`signoff run signoff/stub_finder.toml --record`, tree at commit `ec171b5`)
+ends in
 `SIGNOFF OPEN stub_finder (not signed off): 29 passed; open: goals`: every
 check passes, in both modes with `scan_en` timed, and only the throughput
-goal stays open. The port-register skew reads 0.204 ns against 0.5 at the
-slow corner, and the project's clock skew check passes: a spread of
-0.586 ns over all 20,994 clock pins at the slow corner and 0.311 ns at the
-fast one, and every path group between levels within 0.6 ns (the closest,
-the reset paths into `u_tile0` in the shift mode, at -0.587 ns).
-
-The block is **not signed off**: the project's flat timing fails one path at
-the slow corner in the functional mode, from `lane_outer_data[28]` into
-`start_number[3]`, by 0.087 ns. The closing ECO's useful-skew chain on that
-register stopped at one buffer, and flat timing counts the lane inputs'
-budget from a register at the mean over the tiles' registers too, 0.37 ns
-later than the mean over the top's clock pins from which sign-off and the
-flow count it. Every other path passes (next worst +0.093 ns), in both modes
-at both corners. The stricter copy of the kit's antenna deck
-(`make own-antenna`) finds no gate over the 220 that may stand in either
-GDS; four gates of the top read 200.7 to 201.3.
+goal stays open. The port-register skew reads 0.387 ns against 0.5 at the
+slow corner. The project's own checks all pass (`make own-checks`): flat
+timing across the hierarchy in both modes at both corners (worst setup
++0.103 ns, worst hold +0.041 ns), the clock skew check (a spread of
+0.550 ns over all 20,994 clock pins at the slow corner and 0.320 ns at the
+fast one, every path group between levels within 0.6 ns), and the stricter
+copy of the kit's antenna deck, which finds no gate over the 220 that may
+stand in either GDS.
 
 The throughput goal's locked limit (548.0 Mhits/s) misstates the
 requirement: one hit per tile per cycle at the specified 7.30 ns is
 547.95 Mhits/s, which the design reaches (547.9 measured). It stands open in
-`signoff/pending`.
+`signoff/pending`. So the block is **not signed off** only for that goal.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | tile setup, slow corner, 5% OCV, 0.22 ns uncertainty | worst slack >= 0 | +0.029 ns | tile run R, sign-off | d5bf88a, again at 1901d27 |
 | tile hold, every corner | >= 0 | +0.061 ns (fast corner, both modes) | tile run R, sign-off | d5bf88a, again at 1901d27 |
 | tile shift mode with `scan_en` timed | setup and hold >= 0 | setup +22.916 ns (the `scan_en` tree, 5.80 ns to its farthest pin), hold +0.061 ns; `scan_en` hold +0.529 ns | tile run R, sign-off and OpenSTA with the hand-off SPEF | d5bf88a |
-| top setup, slow corner, 5% OCV | worst slack >= 0 | +0.093 ns (functional, sign-off); +21.937 ns (shift, OpenSTA with the hand-off SPEF) | top run AI, sign-off and `top-handoff-timing` | 1901d27 |
-| top hold, every corner | >= 0 | +0.007 ns (fast corner, functional) | top run AI, sign-off | 1901d27 |
-| top shift mode with `scan_en` timed | setup and hold >= 0 | `scan_en` paths: setup +21.937 ns (slow), hold +0.354 ns (fast); sign-off's timing checks pass in this mode | top run AI, sign-off and OpenSTA with the hand-off SPEF | 1901d27 |
-| flat timing, tile-to-tile paths included | >= 0 | **not met**: setup -0.087 ns (functional, slow, `lane_outer_data[28]` into `start_number[3]`), hold +0.007 ns (fast), shift mode +17.634 / +0.007 ns; all 39 boundary groups pass | own checks on tile R and top AI | 1901d27 |
-| skew, tile-to-tile paths included | <= 0.6 ns | met: 0.586 ns over all clock pins (slow), 0.311 ns (fast); every path group between levels within 0.587 ns (reset paths into `u_tile0`, shift, slow) | own checks on tile R and top AI | 1901d27 |
-| port-register clock skew | <= 0.5 ns | 0.204 ns (slow, functional), 0.144 ns (typical), 0.121 ns (fast); shift mode 0.299 ns against its 1.2 | top run AI, sign-off | 1901d27 |
-| clock-pin slew | 150 ps (typical corner) | 101.3 ps | top run AI, sign-off | 1901d27 |
-| scan | 2 chains per tile, 12 at the top, 25 MHz | every chain of both routed netlists shifts (2 in the tile, 12 at the top) | own scan shift on tile R and top AI | 1901d27 |
-| hand-off SPEF | gives sign-off's margins | top: functional setup (slow) and hold (fast) equal sign-off's to 0.1 ps; the other corners and modes were not compared on run AI; tile: within 0.1 ps | `make -f flow/Makefile top-handoff-timing` on top AI; tile run R | 1901d27; d5bf88a |
+| top setup, slow corner, 5% OCV | worst slack >= 0 | +0.140 ns (functional, sign-off); +21.956 ns (shift, OpenSTA with the hand-off SPEF) | top run AJ, sign-off and `top-handoff-timing` | ec171b5 |
+| top hold, every corner | >= 0 | +0.041 ns (fast corner, functional) | top run AJ, sign-off | ec171b5 |
+| top shift mode with `scan_en` timed | setup and hold >= 0 | `scan_en` paths: setup +21.956 ns (slow), hold +0.308 ns (fast); sign-off's timing checks pass in this mode | top run AJ, sign-off and OpenSTA with the hand-off SPEF | ec171b5 |
+| flat timing, tile-to-tile paths included | >= 0 | met: setup +0.103 ns (functional, slow), hold +0.041 ns (fast), shift mode +17.924 / +0.041 ns; all 39 boundary groups pass | own checks on tile R and top AJ | ec171b5 |
+| skew, tile-to-tile paths included | <= 0.6 ns | met: 0.550 ns over all clock pins (slow), 0.320 ns (fast); every path group between levels within 0.585 ns (reset paths into `u_tile3`, shift, slow) | own checks on tile R and top AJ | ec171b5 |
+| port-register clock skew | <= 0.5 ns | 0.387 ns at `start_number[1]` (slow, functional), 0.235 ns (typical), 0.158 ns (fast); shift mode 0.387 ns against its 1.2 | top run AJ, sign-off | ec171b5 |
+| clock-pin slew | 150 ps (typical corner) | 90.9 ps | top run AJ, sign-off | ec171b5 |
+| scan | 2 chains per tile, 12 at the top, 25 MHz | every chain of both routed netlists shifts (2 in the tile, 12 at the top) | own scan shift on tile R and top AJ | ec171b5 |
+| hand-off SPEF | gives sign-off's margins | top: functional setup (slow) and hold (fast) equal sign-off's to 0.1 ps; the other corners and modes were not compared on run AJ; tile: within 0.1 ps | `make -f flow/Makefile top-handoff-timing` on top AJ; tile run R | ec171b5; d5bf88a |
 | peak throughput | >= 548 Mhits/s | 547.9 Mhits/s, one hit per tile per cycle | top bench, workload | 0319fbd |
 | configuration and lane faults | a packet applies from one crossing in every tile; a silent lane is marked missing, with no resync; words before the first marker after reset are ignored | bench cases `late_config`, `silent_lane` and `early_config` pass | top bench | 175163e |
 | tile latency | <= 7 cycles | 7 | tile sign-off, bench | d5bf88a |
 | tile cells | about 30,000 planned | 22,138 with buffers and ties, against the sign-off bar of 45,000 | tile sign-off, size | d5bf88a |
 | readout bus | exactly 4 cycles | 4: the top bench compares `readout_out` in every cycle after reset with `readout_in` four cycles earlier | top bench | 0319fbd |
 | tile utilization | 50% | 53.1% placed | own floorplan check on tile R | a1b0f80 |
-| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.061% | tile run R, top run AI, sign-off | d5bf88a; 1901d27 |
-| DRC, LVS, antennas | clean, ratio <= 200 | sign-off's DRC, LVS and antenna checks pass at both levels; the strict antenna deck finds no gate over 220 (tile none over 200, top four gates from 200.7 to 201.3) | tile run R, top run AI, sign-off and `make own-antenna` | d5bf88a; 1901d27 |
+| static IR drop | 1% tile, 2% top | tile 0.10%, top 0.061% | tile run R, top run AJ, sign-off | d5bf88a; ec171b5 |
+| DRC, LVS, antennas | clean, ratio <= 200 | sign-off's DRC, LVS and antenna checks pass at both levels; the strict antenna deck finds no gate over 220 (tile none over 200, top four gates from 200.66 to 200.69) | tile run R, top run AJ, sign-off and `make own-antenna` | d5bf88a; ec171b5 |
 
 ## Closed and open
 
@@ -93,22 +88,25 @@ Closed:
 - both self-checking benches against the reference model's cases, with the
   mutant bars and 90% line and branch coverage at both levels, in CI;
 - the tile: `SIGNOFF PASS` on run R, in both modes with `scan_en` timed;
-- the top's layout of the current RTL (run AI): final database, GDS, LEF,
+- the top's layout of the current RTL (run AJ): final database, GDS, LEF,
   Liberty at three corners, netlist, SDC and hand-off SPEF, and `signoff`
   with every check passed but the throughput goal, in both modes with
   `scan_en` timed as a tester input (10 ns after the clock edge at most,
   0 ns at least; the integration notes give the settling time);
-- sign-off's port-register skew (0.204 ns) and the project's clock skew
-  check (0.586 ns over all clock pins, every path group between levels
-  within 0.6 ns) on run AI;
-- the strict antenna deck on both GDS files of run AI (no gate over 220);
+- sign-off's port-register skew (0.387 ns) and the project's clock skew
+  check (0.550 ns over all clock pins, every path group between levels
+  within 0.6 ns) on run AJ;
+- flat timing across the hierarchy on run AJ, in both modes at both
+  corners;
+- the strict antenna deck on both GDS files of run AJ (no gate over 220);
 - the hand-off SPEF of both levels: one file per corner, scaled as the flow
   and sign-off scale the extraction (`build/LEVEL/handoff/`); timed with
-  these files, run AI's top gives sign-off's functional setup and hold to
+  these files, run AJ's top gives sign-off's functional setup and hold to
   0.1 ps (the other corners and modes were not compared) and the tile to
   0.1 ps;
 - the project's own scan shift, four-state, floorplan, pin alignment,
-  TopMetal2 spacing and clock-slew checks on run AI;
+  TopMetal2 spacing and clock-slew checks on run AJ, and `make own-checks`
+  as a whole (`own-checks: PASS`);
 - the registered lane start decision, proven equivalent to the RTL that
   decoded the start from the registered lane words (with the same carry of a
   silent lane) by `make proof` (`tb/formal/start_decision.py`) on the
@@ -119,12 +117,8 @@ Open:
 
 - the throughput goal, which the locked limit misstates (547.9 Mhits/s
   measured, 547.95 possible at the specified period, 548.0 locked);
-- flat timing across the hierarchy on run AI: -0.087 ns at the slow corner
-  in the functional mode, from `lane_outer_data[28]` into `start_number[3]`,
-  whose useful-skew chain the closing ECO stopped at one buffer; every other
-  path, mode and corner passes (`runs/stub_finder_route.rst`, 'Run AI').
 
-The top's earlier layouts (runs AA to AH) are described in
+The top's earlier layouts (runs AA to AI) are described in
 `runs/stub_finder_route.rst` with the commits at which they run. Run AC
 (commit `1c39790`) is of the RTL before commit `0319fbd`.
 
@@ -144,14 +138,14 @@ Known weaknesses that no check has failed yet:
   such nets without one, which the route may take round the SRAMs. They were
   counted on run AG (6 nets after the scan stitching, 48 at the first ECO,
   23 of them feedthrough nets that run straight through a column gap), not
-  on run AI;
-- the top's margins at sign-off are thin (+0.093 ns setup, +0.007 ns hold,
-  run AI), and lane input paths still run through `sg13g2_buf_2` repeaters
+  on run AJ;
+- the top's margins at sign-off are thin (+0.140 ns setup, +0.041 ns hold,
+  run AJ), and lane input paths still run through `sg13g2_buf_2` repeaters
   that drive over 0.3 pF with about 1 ns of slew;
-- the clock skew checks pass with little room on run AI: the spread over all
-  clock pins is 0.586 ns against 0.6, set by the top's earliest clock pin
-  and tile 2's latest register, and the reset paths into `u_tile0` read
-  -0.587 ns in the shift mode. The closing ECO's guard judges the top's own
+- the clock skew checks pass with little room on run AJ: the reset paths
+  into `u_tile3` read -0.585 ns against 0.6 in the shift mode, the spread
+  over all clock pins is 0.550 ns, and `start_number[1]` lies 0.387 ns from
+  sign-off's mean against 0.5. The closing ECO's guard judges the top's own
   clock pins; it reports the tiles' clock pins but judges neither them nor
   the tiles' registers behind them, so a layout can pass that guard and
   fail the spread;
@@ -168,17 +162,17 @@ Known weaknesses that no check has failed yet:
 - under the kit's own standard-cell Liberty (revision 0.1.4, newer than the
   platform's 0.1.3 that the flow and sign-off read), flat timing of runs AA
   to AC read setup -0.043 ns at the slow corner and hold down to -0.013 ns
-  at the fast corner; run AI was not timed with it, and the margins hold only
+  at the fast corner; run AJ was not timed with it, and the margins hold only
   for the views that sign-off uses;
 - SRAM inputs on tie nets get no diode at route preparation; the strict
-  antenna deck found none of them over 200 in run AI, and the top's four
-  gates between 200.7 and 201.3 were not traced to their nets;
+  antenna deck found none of them over 200 in run AJ, and the top's four
+  gates between 200.66 and 200.69 were not traced to their nets;
 - the checker sees the tile's antenna values only in the closing ECO: the
   routes before it protect the tile's inputs by a diode beside each pin,
   which the router may join through a higher metal;
-- the four tile clock pins are driven by `sg13g2_buf_2`; run AI's flat
-  timing report shows 0.345 ns of slew at `u_tile0`'s pin at the slow corner
-  (the other three were not read on run AI); sign-off's clock-slew check
+- the four tile clock pins are driven by `sg13g2_buf_2`; run AJ's flat
+  timing report shows 0.343 ns of slew at `u_tile0`'s pin at the slow corner
+  (the other three were not read on run AJ); sign-off's clock-slew check
   counts register pins only, and the tile's Liberty limit on that pin is
   met;
 - the closing ECO's status judges setup and hold in the functional mode
